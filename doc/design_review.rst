@@ -1,0 +1,127 @@
+=========================
+Rutland-CBT design review
+=========================
+
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it
+and recomputing its budgets. Eleven faults were shown (DR1 to DR11). The changes that followed (the programmable
+broadband lag, the snapshot at search start and the reset handling of the register port) were reviewed the same
+way and gave four more (DR12 to DR15). Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
+interface*. The bench runs named below are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``disp_ready`` is held low for longer than a ping. The next ping is searched, the one after closes, and
+       its first sums reach the peak unit while the earlier results are still waiting, so two pings mix with no
+       fault.
+     - high
+     - A search starts only after the resolver has sent all four words of the previous ping. A window that
+       closes meanwhile waits with ``smp_ready`` low.
+     - Bench run stalls
+   * - DR2
+     - No beam is above threshold, so the tracking mean divides by zero and the centre jumps. The bottom then
+       sits far off centre, every beam peaks on an edge and is faulted, and the centre never recovers.
+     - high
+     - With no beam above threshold the centre holds and LOST_COUNT counts the ping. An edge peak above
+       threshold counts with its edge lag, which moves the window back onto the echo.
+     - Bench run tracking
+   * - DR3
+     - The flow platform's copy of the SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF instead of
+       0.064 pF. Every A_DOUT pin breaks it, repair cannot help, and the electrical check fails.
+     - high
+     - The setup script, the flow and every sign-off configuration use the kit's own SRAM Liberty, and the setup
+       script refuses a view whose A_DOUT limit is below 0.064 pF.
+     - The setup script's refusal test, and the first placed run (no capacitance violation on A_DOUT)
+   * - DR4
+     - ``rst_n`` asserts while a read acknowledge crosses back to ``reg_clk``. The core clears its acknowledge
+       and read data, the synchroniser still passes the acknowledge, and the master reads a 0 that was never
+       stored.
+     - medium
+     - The core side of the handshake is reset by ``reg_rst_n`` only. An answered request completes with its
+       data from before the reset, and a new request waits until the core leaves reset.
+     - Bench run core_reset
+   * - DR5
+     - With tracking on, software writes the centre during a search and the tracking update overwrites it at
+       the end of the ping. A write in the same cycle as the update has no defined winner.
+     - medium
+     - The tracked centre is kept apart from CENTRE. A software write since the last copy wins at the next copy,
+       also in the update's cycle, and that ping's update is dropped.
+     - Bench runs tracking and registers
+   * - DR6
+     - At 4 lanes the search takes twice the 8-lane bound that was locked. With no delay word the short pass
+       cannot form its sums. At 12 lanes the passes reach lag +33, so +31 is no longer an edge.
+     - medium
+     - The bounds follow the lane count read from CAPABILITY. At 12 lanes the slots above +31 are masked. The
+       short pass no longer needs a delay word (see DR12).
+     - Model self-test (identical results at 4, 8 and 12 lanes), bench run latency
+   * - DR7
+     - The broadband lag register is set to 2 while the datapath forms only lag 1, so the estimate is halved and
+       a displacement of 7.30 cycles comes out as 3.30 with no fault.
+     - medium
+     - The lag was fixed at one sample and the gain carried the scaling. This fix is replaced by DR12.
+     - Bench run broadband, model self-test
+   * - DR8
+     - The lag delay line gives the smaller lags their words one or two cycles after the four-cycle point, so an
+       assertion of four cycles on every lane operand fails, or is weakened without notice.
+     - medium
+     - The bound runs from the read address to the lane operand register. The delay line behind that register
+       reuses words already read, and the assertion sits on the register.
+     - Read-depth assertion in every bench run, and its planted fault tests/faults/extra_read_stage.patch,
+       which must fail it
+   * - DR9
+     - A pass that starts at n = 0 gives the delayed lags samples 1 to 512 while their neighbours sum 0 to 511,
+       a ripple as large as the peak's curvature.
+     - low
+     - A pass runs n from -(S-1) to 511 and discards the current words for n < 0, so every lag sums exactly
+       n = 0 to 511.
+     - Bench run limits (window start 0 and 1,536, impulse echo), model self-test
+   * - DR10
+     - ``reg_rst_n`` during a search empties both buffers under one rule and leaves the core running under
+       another, so two pings are lost.
+     - low
+     - Only ``rst_n`` empties the buffers. ``reg_rst_n`` alone leaves the core untouched.
+     - Bench run port_reset
+   * - DR11
+     - The SRAM input hold at the slow corner is up to 1.14 ns. With a 0.5 ns clock tap and a 0.35 ns
+       clock-to-output, A_DIN misses hold by about 0.3 ns.
+     - low
+     - The SRAM clock tap is about 1.0 ns ahead at slow. The hold-buffer budget comes from the slow tables at the
+       tree's real clock slew, and hold is repaired at both corners.
+     - The clock-tree run, which has not been made yet
+   * - DR12
+     - The broadband lag is fixed at one sample. The gain then multiplies the lag-one phase noise by the ping
+       interval, and an error of 1/4,096 turn already gives the wrong phase integer without a fault.
+     - high
+     - BB_LAG is programmable from 1 to 512. The short pass reads the current buffer twice per term, at n and
+       n-D on alternate cycles, in 2 x 512 cycles.
+     - Bench run broadband, model self-test
+   * - DR13
+     - The configuration is copied at the window's end. While a stalled output holds a ping's results, the next
+       window closes and replaces the configuration that the waiting ping still uses.
+     - medium
+     - The snapshot is taken at search start, after the previous ping's fourth word and tracking update.
+     - Bench run stalls
+   * - DR14
+     - ``reg_rst_n`` asserts while a write crosses to the core. A port whose request registers are reset can
+       present a cleared or half-cleared request, which writes a register that was never addressed.
+     - medium
+     - The port's request registers have no reset. The written register ends at the old or the new value, and
+       a repeated identical write is harmless.
+     - Bench run port_reset
+   * - DR15
+     - ``rst_n`` asserts in the cycle in which a read is performed, so the read data mixes old and reset bits.
+     - medium
+     - ``rst_n`` is synchronised on assertion as well as release, and register access stops one cycle before
+       the core reset asserts. A read returns the old value or the reset value.
+     - Bench run core_reset
+
+Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
+and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)
+changes DR5's rule from a write since the last window's end to a write since the last copy.

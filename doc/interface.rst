@@ -1,0 +1,471 @@
+======================
+Rutland-CBT interface
+======================
+
+The block has two streams on ``clk``, a sample input from the receiver front end on the north edge and a
+displacement output to the navigation processor on the south edge, and a register port on its own clock
+``reg_clk``. This document specifies what is seen at these ports, fully enough to verify the block from it. How
+the block works inside is described in *Rutland-CBT specification*.
+
+Ports
+=====
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF. A budget is the external delay on that
+port, relative to its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 11 9 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget and notes
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - Core clock, 8.70 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 3.5 ns
+   * - ``smp_first``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 3.5 ns
+   * - ``smp_data``
+     - in
+     - 64
+     - ``clk``
+     - north
+     - 3.5 ns
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 3.5 ns, from a register
+   * - ``disp_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - 3.9 ns, from a register
+   * - ``disp_data``
+     - out
+     - 32
+     - ``clk``
+     - south
+     - 3.9 ns, from a register
+   * - ``disp_beam``
+     - out
+     - 2
+     - ``clk``
+     - south
+     - 3.9 ns, from a register
+   * - ``disp_fault``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - 3.9 ns, from a register
+   * - ``disp_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 3.9 ns
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - Register clock, 40 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 18 ns
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 18 ns
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - south
+     - 18 ns, word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - 18 ns
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - 18 ns, from a register
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - 18 ns, from a register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 20% of the period, low in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - 20% of the period
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - south
+     - 20% of the period, chain k on bit k
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - south
+     - 20% of the period, chain k on bit k
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``reg_clk``. In functional operation ``test_mode`` and ``scan_en``
+are low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
+
+Sample stream
+=============
+
+A word is accepted at a ``clk`` edge at which ``smp_valid`` and ``smp_ready`` are both high. ``smp_ready`` comes
+straight from a register, so it never depends on ``smp_valid`` in the same cycle. ``smp_data`` and ``smp_first``
+are sampled only at an accepting edge, and the front end may change them in any other cycle.
+
+``smp_data`` holds beam b in bits 16b+15 to 16b, with I in the upper byte and Q in the lower byte, both two's
+complement. ``smp_first`` marks the first word of a ping's window, and a window is 2,048 words.
+
+``smp_ready`` is low during a core reset and in the cycle after it, and high in every other state except one. From
+the edge that accepts the 2,048th word of a window that will be searched, until the search has read the last word
+it needs, it is low. What happens to an accepted word depends on where it falls:
+
+- Before the first ``smp_first`` after a core reset, or after a complete window and before the next
+  ``smp_first``, the word is accepted and dropped.
+- A word with ``smp_first`` starts a new window at index 0.
+- The following words are stored at indices 1 to 2,047. The 2,048th word completes the window.
+- A word with ``smp_first`` at an index of 1 to 2,047 ends the running window, which is dropped and counted in
+  DROP_COUNT, and starts a new one. The ping before the dropped window is then forgotten, so the new window is
+  stored as a first ping and no search follows it.
+
+The first complete window after a core reset, and the first after a dropped window, are stored without a search.
+Every later complete window is searched against the one before it and produces one ping of results.
+
+Displacement stream
+===================
+
+A word is transferred at a ``clk`` edge at which ``disp_valid`` and ``disp_ready`` are both high. Once
+``disp_valid`` is high, it and ``disp_data``, ``disp_beam`` and ``disp_fault`` stay unchanged until the word is
+transferred. The only exception is a core reset, which clears ``disp_valid`` at once. Every ping gives exactly
+four words, beams 0, 1, 2 and 3 in that order, and the words of one ping are all transferred before any word of
+the next ping is offered.
+
+``disp_data`` is the along-beam displacement in carrier cycles as a signed Q16.16 number, where one cycle is half
+a wavelength. The integer part is the resolved phase integer and the fraction is the carrier phase at the peak, in
+the range -0.5 to +0.5 of a turn. For example, 0x00074CCD is 7.3000 cycles and 0xFFFD8000 is -2.5 cycles.
+
+``disp_fault`` is set when the beam's correlation peak lies on the first or last lag of the search (lag -32 or
++31), or when the peak magnitude is below THRESHOLD. A faulted word still carries the value computed from that
+peak, and software decides whether to use it.
+
+``disp_ready`` may stay low for any time. While the four words of a ping are waiting, the next window can still
+be stored. If that window closes too, it is held and ``smp_ready`` stays low until the fourth word of the waiting
+ping has been transferred and the next search has read the buffers.
+
+Latency
+=======
+
+With S = ``LANES``/4 (CAPABILITY[7:0]/4), the block must meet two bounds:
+
+- From the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth
+  word, with ``disp_ready`` high: at most 512 x ceil(64/S) + 2,048 cycles.
+- Over back-to-back pings, with the front end offering a word in every cycle and ``disp_ready`` high: at most
+  512 x ceil(64/S) + 4,096 cycles a ping on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Latency bound
+     - Ping bound
+   * - 4
+     - 34,816
+     - 36,864
+   * - 8
+     - 18,432
+     - 20,480
+   * - 12
+     - 13,312
+     - 15,360
+
+Register port
+=============
+
+The port is synchronous to ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a
+write, ``reg_wdata``, and holds them steady until ``reg_ack`` is high. ``reg_ack`` is high for exactly one
+``reg_clk`` cycle, and for a read ``reg_rdata`` is valid in that cycle. For a write ``reg_rdata`` is 0 with the
+acknowledge. ``reg_rdata`` keeps its value until the next acknowledge. The master may present the next request in
+the cycle after ``reg_ack``, and the port takes it once both handshake levels have returned to low.
+
+The access crosses to ``clk`` and back, so its length is not fixed. At the specified clock periods ``reg_ack``
+follows three to four ``reg_clk`` cycles after the edge at which the port takes the request, and one access
+takes about five cycles. The master must wait for ``reg_ack`` and not count cycles.
+
+Register map
+============
+
+Addresses are word addresses. A read of an unmapped address returns 0. A write to a read-only or unmapped
+address is acknowledged and has no effect. No register changes on a read, and writing the same value twice has
+the same effect as writing it once. Unused bits read as 0 unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 7 33 12 20
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Notes
+   * - 0x00
+     - CAPABILITY
+     - RO
+     - [7:0] ``LANES``, [15:8] passes ceil(64/S)
+     - 0x00002008 at 8 lanes
+     - 0x00004004 at 4, 0x0000160C at 12
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] TRACK
+     - 0
+     - Tracking enable
+   * - 0x02
+     - WINDOW_START
+     - RW
+     - [10:0] first sample of the bottom window
+     - 0
+     -
+   * - 0x03
+     - CENTRE
+     - RW
+     - [11:0] search centre in samples, signed, read sign-extended
+     - 0
+     - See Collisions
+   * - 0x04
+     - GAIN
+     - RW
+     - [23:0] unsigned Q16.8
+     - 0x080000
+     - 2,048.0
+   * - 0x05
+     - THRESHOLD
+     - RW
+     - [26:0] lowest peak magnitude without a low fault
+     - 0
+     -
+   * - 0x06
+     - BB_LAG
+     - RW
+     - [9:0] broadband lag in samples, 1 to 512
+     - 1
+     - A write of 0 stores 1, above 512 stores 512
+   * - 0x08
+     - STATUS
+     - RO
+     - [0] search busy, [1] post-processing busy, [2] search pending, [3] previous window held, [4] buffer 1
+       current
+     - 0x00000010
+     -
+   * - 0x09
+     - CENTRE_USED
+     - RO
+     - Centre of the last search, sign-extended
+     - 0
+     -
+   * - 0x0A
+     - CENTRE_TRACKED
+     - RO
+     - Tracked centre, sign-extended
+     - 0
+     -
+   * - 0x0B
+     - DROP_COUNT
+     - RO
+     - [15:0] windows dropped
+     - 0
+     - Wraps
+   * - 0x0C
+     - LOST_COUNT
+     - RO
+     - [15:0] pings with no beam above threshold
+     - 0
+     - Wraps
+   * - 0x0D
+     - PING_COUNT
+     - RO
+     - [15:0] pings whose fourth word was transferred
+     - 0
+     - Wraps
+   * - 0x10 + b
+     - PEAK_b
+     - RO
+     - [15:0] fine lag Q8.8, signed, [24] edge fault, [25] low fault
+     - 0
+     - Beam b = 0 to 3
+   * - 0x14 + b
+     - MAG_b
+     - RO
+     - [26:0] peak magnitude
+     - 0
+     -
+   * - 0x18 + b
+     - PHASE_b
+     - RO
+     - [15:0] peak phase, [31:16] broadband phase, signed, 1/65,536 turn
+     - 0
+     -
+   * - 0x1C + b
+     - DISP_b
+     - RO
+     - Displacement, Q16.16 as on ``disp_data``
+     - 0
+     -
+
+The fine lag in PEAK_b is relative to CENTRE_USED. The result registers PEAK_b, MAG_b, PHASE_b and DISP_b all
+change together with PING_COUNT, just after a ping's fourth word is transferred, so a read always returns one
+complete ping. The arithmetic behind them is given in *Rutland-CBT specification*, section Arithmetic.
+
+The configuration registers (CONTROL, WINDOW_START, CENTRE, GAIN, THRESHOLD, BB_LAG) take effect through a
+snapshot taken when a search starts. A search starts after the previous ping's fourth word has been transferred
+and its tracking update is done. At the snapshot the search centre is chosen as follows:
+
+- If CENTRE has been written since the last snapshot, the search uses the CENTRE value, and the tracked centre is
+  set to it.
+- Otherwise the search uses the tracked centre.
+
+While the snapshot's TRACK bit is set, the ping's tracking update then replaces the tracked centre, unless CENTRE
+has been written since the snapshot or no beam is above threshold. CENTRE itself always reads back what software
+wrote.
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` resets the register port. Each can be asserted alone. ``rst_n`` is
+synchronised on both edges: the core enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it
+at the third edge after ``rst_n`` rises, give or take one edge for synchroniser resolution. ``rst_n`` must be held
+low for at least four ``clk`` cycles with ``clk`` running. ``reg_rst_n`` takes effect at once in both clock
+domains and is released in each domain by its own synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - Both buffers are emptied, and every register, counter and the tracked centre take their reset values.
+       ``smp_ready`` and ``disp_valid`` are low from the core reset until it ends, and a displacement word not
+       yet transferred is lost. Words accepted between the fall of ``rst_n`` and the core reset are discarded.
+       The register port keeps running. A request whose access was performed before the core reset completes
+       with its data from before the reset, and a write in it is then overwritten by the reset value. A request
+       that reaches the core later waits, unacknowledged, and is performed when the core leaves reset.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` and ``reg_rdata`` go to 0 and both sides of the handshake return to idle. A request whose
+       access had already been performed in the core keeps its effect, and its acknowledge is discarded. The
+       core, its registers and both streams continue unchanged. No request is taken while the port is in reset.
+   * - A transfer in the first cycle after the core reset ends
+     - ``smp_ready`` rises one cycle after the core reset ends. A word offered from the first cycle is accepted
+       at that point, and a word with ``smp_first`` starts the first window. A register request is performed as
+       in normal operation.
+   * - A transfer in the first cycle after the port reset ends
+     - The port takes the request as in normal operation. If the core side of the handshake leaves reset later,
+       the request waits for it and is then performed and acknowledged.
+   * - Both resets together
+     - Each domain behaves as when reset alone, and the order in which they are released is free.
+
+Collisions
+==========
+
+Where two requests can meet on one register, buffer or port, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - CENTRE written in the same cycle as the snapshot
+     - The snapshot uses the state from before the write. The write lands after it and counts as written for the
+       next snapshot.
+   * - CENTRE written in the same cycle as the tracking update, or at any time between the snapshot and the
+       update
+     - Software wins. The update is dropped, and the next search uses the written value.
+   * - CENTRE written more than once since the last snapshot
+     - The last value written is used.
+   * - Any other configuration register written during a search
+     - The register takes the value at once and reads it back, and the value applies from the next search.
+   * - ``reg_rst_n`` asserted during a write
+     - The register ends at the old or at the new value. If the master repeats the request after the reset, the
+       same write can be performed twice, which is harmless.
+   * - ``reg_rst_n`` asserted during a read
+     - The read is not acknowledged. A repeated read returns the current value.
+   * - ``rst_n`` asserted during a read
+     - The read returns the value from before the reset or the reset value, depending on whether the access was
+       performed before the core reset or waited until after it.
+   * - ``rst_n`` asserted during a write
+     - The write is acknowledged, and the register ends at its reset value or, if the access waited until after
+       the reset, at the written value.
+   * - A register request during a core reset
+     - It waits, unacknowledged, and is performed when the core leaves reset.
+   * - A read of a result register while a ping is post-processed
+     - The last complete ping is returned. Which ping that is depends on the order, which is free.
+   * - ``smp_first`` on the 2,049th word
+     - The window of 2,048 words is complete, and the word starts the next window. If the buffers are busy, the
+       word waits with ``smp_ready`` low and is accepted when it rises.
+   * - ``smp_first`` on the 2,048th word
+     - The running window has only 2,047 words and is dropped. The word starts a new window.
+   * - A window closes while the previous ping's words are still held by ``disp_ready``
+     - The new window is kept, its search waits, and ``smp_ready`` stays low until the held words have been
+       transferred and the search has read the buffers.
+   * - STATUS or a counter read while it changes
+     - The value before or after the change is returned. The order is free.
