@@ -41,10 +41,12 @@ module cbt_echo_writer (
 
   logic        word_clk;
   logic [63:0] word_q;
+  logic [63:0] data_q;
   logic        store_q;
   logic        start_q;
   logic [10:0] index_q;
   logic        data_clk;
+  logic        write_clk;
 
   // Window control
   assign accept = smp_valid & smp_ready;
@@ -122,7 +124,19 @@ module cbt_echo_writer (
   );
 
   always_ff @(posedge data_clk) begin
-    wr_data <= word_q;
+    data_q <= word_q;
+  end
+
+  // Stage 3: write data, one edge behind the request because the bank registers the request once more
+  cbt_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wr_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_data <= data_q;
   end
 
   // The buffer is taken one edge after the first word is accepted. The sequencer swaps buffers on the edge

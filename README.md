@@ -37,9 +37,10 @@ Open, each listed in signoff/pending: the testbench, the constraints and the flo
 the setup script that removes the 2048x64 views, scan insertion, floorplan, placement, clock tree, routing,
 GDS, power and IR drop, and the project's own scan, four-state and target scripts.
 
-Known weakness, found by reading the RTL against the specification and not yet tested: the echo writer
-presents write data in the same cycle as the write address, while the bank registers the address one cycle
-later, so back-to-back words may be written one address out of step.
+The echo writer presented its write data in the same cycle as the write address, while the bank registers the
+address once more, so back-to-back words would have been written one address out of step. The writer now has a
+third data stage that lines the data up with the bank's request register. This was found and fixed by reading
+the RTL against the specification; no simulation has shown it yet.
 
 ## Tools
 
