@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# The project's test command: sign-off's lock, design and bench groups.
+# The project's test command: sign-off's lock, design and bench groups, then the model's self-checks.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 signoff run signoff/cbt.toml --only lock,design,bench
+
+# Reference model self-checks, which end with the 'N passed, N failed' line
+python3 model/test_model.py

@@ -31,9 +31,12 @@ so nothing has been simulated at the top level, timed or placed.
 | static IR drop | 3% a rail | not analysed | open |
 
 Closed: the locked limits are copied in (`signoff run ... --only lock` passes); design.json names real RTL
-files; the full RTL lints clean in Verilator; the lane count is chosen (8).
+files; the full RTL lints clean in Verilator; the lane count is chosen (8). The reference model's self-checks
+(`python3 model/test_model.py`) pass, 23 of 23, including identical results at 4, 8 and 12 lanes over all nine
+cases; the cases in tests/cases are written by `python3 model/make_cases.py`. No case has run against the RTL.
 
-Open, each listed in signoff/pending: the testbench, the constraints and the flow configuration. Not started:
+Open, each listed in signoff/pending: the testbench, the constraints and the flow configuration. A setup script
+(scripts/setup_kit.sh) is in but not yet run by make or CI. Not started:
 the setup script that removes the 2048x64 views, scan insertion, floorplan, placement, clock tree, routing,
 GDS, power and IR drop, and the project's own scan, four-state and target scripts.
 
