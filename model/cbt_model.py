@@ -608,9 +608,8 @@ class Session:
     def send(self, samples):
         log = []
         for position, (first, word) in enumerate(samples):
-            if self.flight is not None and not self.flight.settled:
-                self.flight.settled = True
             if self.flight is not None:
+                self.flight.settled = True
                 self.flight.since = math.inf
             events = self.core.accept(first, word)
             if "search" in events:

@@ -153,8 +153,7 @@ class Timeline:
         self.closes = []
         self.latencies = []
 
-    def send(self, log, output_words):
-        words = output_words
+    def send(self, log, words):
         for events in log:
             self.time = max(self.time, self.writer_free) + 1
             if "window" in events:
@@ -665,8 +664,8 @@ BROADBAND_SIGMA = 3.6
 
 
 def broadband_windows(rng):
-    """Two pings of the noisy broadband echo (within-ping correlation about 0.99)."""
-    echoes = echo_set(rng, 12, (50, 50, 50, 50), (300, 310, 290, 305), BROADBAND_LAG, BROADBAND_DISPLACEMENT)
+    """Two pings of the noisy broadband echo, a code filling half the band, 0.99 correlated at its repeat."""
+    echoes = echo_set(rng, 64, (50, 50, 50, 50), (300, 310, 290, 305), BROADBAND_LAG, BROADBAND_DISPLACEMENT)
     return [echo_window(rng, echoes, k, BROADBAND_SIGMA) for k in range(2)]
 
 
@@ -702,6 +701,10 @@ def case_broadband(directory):
     rho = correlation(noisy[1], 256, 700)
     if not all(0.98 < r < 0.995 for r in rho):
         raise AssertionError(f"broadband: within-ping correlation {rho}")
+    prev, cur = (model.unpack_words(w) for w in noisy)
+    short = model.search(cur, prev, model.Config(700, 0, gain_for(1), 100000, 1))
+    if all(abs(resolved(short, b) - BROADBAND_DISPLACEMENT[b]) < 0.25 for b in range(BEAMS)):
+        raise AssertionError("broadband: the same echo at BB_LAG 1 should miss the phase integer")
     case.finish(directory)
     return case
 
@@ -714,11 +717,16 @@ def build(directory, verbose=True):
     directory.mkdir(parents=True, exist_ok=True)
     cases = [make(directory) for make in CASES]
     if verbose:
-        lanes = " ".join(f"{'c' + str(n):>8s}" for n in model.LANE_COUNTS)
-        bound = " ".join(f"{'l' + str(n):>6s}" for n in model.LANE_COUNTS)
+        lanes = " ".join(f"{'cyc@' + str(n):>8s}" for n in model.LANE_COUNTS)
+        bound = " ".join(f"{'lat@' + str(n):>6s}" for n in model.LANE_COUNTS)
+        print("estimated clk cycles per case (cyc) and worst latency, last word to last displacement (lat)")
         print(f"{'case':11s} windows searches words {lanes}  {bound}")
         for case in cases:
             print(case.summary())
+        for case in cases:
+            if case.name == "workload":
+                periods = [(t.closes[-1] - t.closes[1]) // (len(t.closes) - 2) for t in case.timelines]
+                print("workload ping period " + " ".join(f"{n}:{p}" for n, p in zip(model.LANE_COUNTS, periods)))
         totals = [sum(c.timelines[i].time for c in cases) for i in range(len(model.LANE_COUNTS))]
         print("total cycles " + " ".join(f"{n}:{t}" for n, t in zip(model.LANE_COUNTS, totals)))
         print("latency bound " + " ".join(f"{n}:{model.latency_bound(n)}" for n in model.LANE_COUNTS)
