@@ -1,10 +1,10 @@
 """Bit-exact reference model of the Rutland-CBT bottom tracker."""
 
 import math
-from dataclasses import dataclass, field
-
 import os
+from dataclasses import dataclass
 
+# numpy's BLAS would otherwise start a thread per core
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 

@@ -2,11 +2,10 @@
 """Writes the bench cases in tests/cases/ from the reference model."""
 
 import argparse
+import os
 import sys
 from dataclasses import dataclass
 from pathlib import Path
-
-import os
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")

@@ -212,7 +212,7 @@ def bottom_window_impulses():
         expect(result.peaks[0].lag == 7 and result.peaks[1].lag == -20)
 
 
-# Broadband estimate (DR7 and the noisy echo)
+# Broadband estimate (DR7, DR12)
 
 def clean_pair(bb_lag, displacement):
     rng = np.random.default_rng(5)

@@ -3,8 +3,8 @@
 // registered on the edge after that. The output is gated by the read flag that travels with it, so a bank
 // that was not read drives zero into the row OR in the read mux.
 module cbt_bank #(
-  parameter int BUFFER = 0,
-  parameter int BANK = 0
+  parameter bit         BUFFER = 1'b0,
+  parameter logic [1:0] BANK = 2'd0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,8 +30,8 @@ module cbt_bank #(
   logic        sel_q;
 
   // Request decode
-  assign write_hit = wr_valid & (wr_buffer == 1'(BUFFER)) & (wr_addr[10:9] == 2'(BANK));
-  assign read_hit = rd_valid & (rd_addr[10:9] == 2'(BANK));
+  assign write_hit = wr_valid & (wr_buffer == BUFFER) & (wr_addr[10:9] == BANK);
+  assign read_hit = rd_valid & (rd_addr[10:9] == BANK);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,7 +1,8 @@
 // Echo writer. We accept the sample stream, hunt for smp_first and count each window of 2,048 words into the
 // buffer that the sequencer names. A window cut short by a new smp_first is dropped and the new one starts at
 // once. When a window closes while a search is due, smp_ready is held low (BLOCKED) until the sequencer's
-// resume. Every stored word passes a word register and then the write register that drives the banks.
+// resume. Each stored word passes the word register, then the request registers that drive the banks. The
+// write data trails the request by one cycle because the bank registers the request once before its SRAM.
 module cbt_echo_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -127,7 +128,7 @@ module cbt_echo_writer (
     data_q <= word_q;
   end
 
-  // Stage 3: write data, one edge behind the request because the bank registers the request once more
+  // Stage 3: write data
   cbt_clock_gate u_write_gate (
     .clk     (clk),
     .enable  (wr_valid),

@@ -154,9 +154,11 @@ module cbt_regs #(
   end
 
   // Writable registers and snapshot
+  // The gate is also open during core reset. A simulator that starts with the reset already low sees no reset
+  // edge, and GAIN and BB_LAG must still come up with their non-zero reset values.
   cbt_clock_gate u_config_gate (
     .clk     (clk),
-    .enable  (write | cfg_copy),
+    .enable  (write | cfg_copy | !rst_n),
     .scan_en (scan_en),
     .gclk    (config_clk)
   );

@@ -1,8 +1,7 @@
-// Search sequencer. It tracks which buffer holds the current ping, starts a search once two consecutive
-// windows are stored and the units behind the lanes are free, and then issues one read pair a cycle, first
+// Search sequencer. It tracks which buffer holds the current ping and starts a search once two consecutive
+// windows are stored and the units behind the lanes are free. A search issues one read pair a cycle, first
 // for the lag passes and then for the short broadband pass. The next read is worked out from the counters
-// every cycle and loaded straight into the address and tag registers, so everything sent to the banks and
-// the read mux leaves on a flop.
+// and loaded straight into the address and tag registers, so everything sent across the strip leaves a flop.
 module cbt_search_seq #(
   parameter int LANES = 8
 ) (
@@ -42,6 +41,8 @@ module cbt_search_seq #(
 
   localparam int SLOTS = LANES / 4;
   localparam int PASSES = (64 + SLOTS - 1) / SLOTS;
+  // The lanes stay clocked for eight cycles after the last read. The short-pass sums are in the result
+  // registers seven cycles after it, and busy falls one cycle after the read mux strobes them.
   localparam int DRAIN_CYCLES = 8;
   localparam logic signed [10:0] FIRST_OFFSET = 11'(1 - SLOTS);
 
@@ -236,7 +237,7 @@ module cbt_search_seq #(
   assign in_short_a = (mode_next == SHORT) & !second_next;
   assign in_short_b = (mode_next == SHORT) & second_next;
   assign cur_read_index = in_short_b ? prev_index_next : cur_index_next;
-  assign cur_read_valid = (in_pass | in_short_a | in_short_b) & (cur_read_index[13:11] == 3'd0);
+  assign cur_read_valid = (in_pass | (mode_next == SHORT)) & (cur_read_index[13:11] == 3'd0);
   assign prev_read_valid = in_pass & (prev_index_next[13:11] == 3'd0);
   assign acc_en_next = (in_pass & !offset_next[10]) | in_short_b;
   assign acc_first_next = (in_pass | in_short_b) & (offset_next == 11'sd0);

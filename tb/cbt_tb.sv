@@ -1,0 +1,673 @@
+// Self-checking testbench of cbt, one run per case in tests/cases
+module cbt_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WINDOW = 2048;
+  localparam int SAMPLE_DEPTH = 65536;
+  localparam int COMMAND_DEPTH = 4096;
+  localparam int EXPECT_DEPTH = 4096;
+  localparam int INITIAL_RESET_CYCLES = 12;
+  localparam int LONG_STALL_CYCLES = 30000;
+  localparam int PROGRESS_LIMIT = 100000;
+  localparam int RUN_LIMIT = 1000000;
+  localparam int IDLE_POLL_LIMIT = 400000;
+  localparam int SWEEP_OFFSETS = 24;
+  localparam logic [63:0] FILLER_WORD = 64'h5a5a_a5a5_5a5a_a5a5;
+
+  // Command opcodes
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SEND = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+  localparam logic [7:0] OP_READ = 8'h03;
+  localparam logic [7:0] OP_WAIT_DISP = 8'h04;
+  localparam logic [7:0] OP_IDLE = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET = 8'h06;
+  localparam logic [7:0] OP_PORT_RESET = 8'h07;
+  localparam logic [7:0] OP_WAIT_IDLE = 8'h08;
+
+  // Registers used by the bench itself
+  localparam logic [7:0] CAPABILITY = 8'h00;
+  localparam logic [7:0] WINDOW_START = 8'h02;
+  localparam logic [7:0] GAIN = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [31:0] GAIN_RESET = 32'h0008_0000;
+
+  // DUT ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic        smp_first = 1'b0;
+  logic [63:0] smp_data = '0;
+  logic        smp_ready;
+  logic        disp_valid;
+  logic [31:0] disp_data;
+  logic [1:0]  disp_beam;
+  logic        disp_fault;
+  logic        disp_ready = 1'b1;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  cbt dut (.*);
+
+  // Run setup
+  string test_name;
+  real period_ns;
+  real reg_phase_ns;
+  int seed = 0;
+  bit stalls = 1'b0;
+
+  // Case files
+  logic [67:0] sample_memory [SAMPLE_DEPTH];
+  logic [95:0] command_memory [COMMAND_DEPTH];
+  logic [35:0] expect_memory [EXPECT_DEPTH];
+  int sample_total = 0;
+  int expect_total = 0;
+
+  // Progress
+  int cycle = 0;
+  int last_progress = 0;
+  int command_index = -1;
+  int send_limit = 0;
+  int sent = 0;
+  int words_received = 0;
+  int reads_checked = 0;
+  bit monitor_on = 1'b0;
+  bit port_monitor_on = 1'b0;
+
+  // Core reset sequencer, owned by the sample driver
+  // Both resets start high and fall a few cycles later. A reset net that starts low never has a falling
+  // edge in a two-state simulator, so flops on a gated clock would keep their initial value.
+  typedef enum logic {RESET_RUN, RESET_LOW} reset_state_t;
+  reset_state_t reset_state = RESET_RUN;
+  bit reset_go = 1'b1;
+  int reset_wait = 4;
+  int reset_low = INITIAL_RESET_CYCLES;
+  int reset_edges = 0;
+  int release_edges = 6;
+  bit filler_due = 1'b0;
+  bit filler_offered = 1'b0;
+
+  // Window tracking for the figures
+  bit window_open = 1'b0;
+  bit have_previous = 1'b0;
+  int window_words = 0;
+  int window_first_cycle = 0;
+  int windows_closed = 0;
+  int second_window_cycle = 0;
+  int pings_searched = 0;
+  int close_cycles[$];
+  int last_ready_low = -1;
+  int last_display_cycle = 0;
+  int worst_latency = 0;
+  bit latency_seen = 1'b0;
+
+  // Stall pattern
+  bit seeded = 1'b0;
+  bit long_stall_done = 1'b0;
+  int long_stall_left = 0;
+
+  // Register port results
+  logic [31:0] capability = '0;
+  int lanes = 0;
+  int passes = 0;
+
+  function automatic void fail(string reason);
+    $display("cycle %0d, command %0d: %s", cycle, command_index, reason);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic int name_hash(string text);
+    int hash = 0;
+    for (int i = 0; i < text.len(); i++)
+      hash = (hash * 31 + int'(text[i])) % 1000003;
+    return hash;
+  endfunction
+
+  // Core clock side
+  // Every input changes at a falling edge and every output is sampled there, so the values seen below are
+  // exactly those that the next rising edge acts on, whatever order the simulator runs processes in.
+  task automatic track_window(input logic first);
+    if (first) begin
+      if (window_open)
+        have_previous = 1'b0;
+      window_open = 1'b1;
+      window_words = 0;
+      window_first_cycle = cycle;
+    end
+    if (window_open) begin
+      window_words++;
+      if (window_words == WINDOW) begin
+        window_open = 1'b0;
+        windows_closed++;
+        if (windows_closed == 2)
+          second_window_cycle = window_first_cycle;
+        if (have_previous) begin
+          close_cycles.push_back(cycle);
+          pings_searched++;
+        end
+        have_previous = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic take_display();
+    int close;
+    if (words_received >= expect_total)
+      fail($sformatf("displacement word %0d (%09h) beyond the %0d in expect.hex",
+                     words_received, display_word, expect_total));
+    if (display_word !== expect_memory[words_received][34:0])
+      fail($sformatf("displacement word %0d: fault %0b beam %0d data %08h, expected fault %0b beam %0d data %08h",
+                     words_received, disp_fault, disp_beam, disp_data, expect_memory[words_received][34],
+                     expect_memory[words_received][33:32], expect_memory[words_received][31:0]));
+    words_received++;
+    last_progress = cycle;
+    last_display_cycle = cycle;
+    if (words_received % 4 == 0 && close_cycles.size() > 0) begin
+      close = close_cycles.pop_front();
+      if (last_ready_low < close) begin
+        latency_seen = 1'b1;
+        if (cycle - close > worst_latency)
+          worst_latency = cycle - close;
+      end
+    end
+  endtask
+
+  logic [34:0] display_word;
+  logic [34:0] held_word = '0;
+  bit display_held = 1'b0;
+  bit offer_taken = 1'b1;
+
+  assign display_word = {disp_fault, disp_beam, disp_data};
+
+  always @(negedge clk) begin
+    cycle++;
+    if (!seeded) begin
+      void'($urandom(seed));
+      seeded = 1'b1;
+    end
+
+    // watchdog
+    if (cycle - last_progress > PROGRESS_LIMIT)
+      fail($sformatf("hung: no transfer for %0d cycles (%0d samples sent of %0d requested, %0d words received)",
+                     PROGRESS_LIMIT, sent, send_limit, words_received));
+    if (cycle > RUN_LIMIT)
+      fail($sformatf("run exceeds %0d cycles", RUN_LIMIT));
+
+    // output levels
+    if (monitor_on) begin
+      if ($isunknown({smp_ready, disp_valid, scan_out}))
+        fail($sformatf("unknown level: smp_ready %b disp_valid %b scan_out %b", smp_ready, disp_valid, scan_out));
+      if (disp_valid && $isunknown(display_word))
+        fail($sformatf("unknown displacement word %b", display_word));
+    end
+
+    // displacement held until taken
+    if (reset_state == RESET_LOW)
+      display_held = 1'b0;
+    if (display_held && (!disp_valid || display_word !== held_word))
+      fail($sformatf("disp_valid %0b word %09h changed from %09h before disp_ready", disp_valid, display_word,
+                     held_word));
+
+    // smp_ready and disp_valid after rst_n rises
+    if (release_edges < 6) begin
+      release_edges++;
+      if (release_edges <= 2 && (smp_ready || disp_valid))
+        fail($sformatf("smp_ready %0b disp_valid %0b only %0d cycles after rst_n rose",
+                       smp_ready, disp_valid, release_edges));
+      if (release_edges == 4 && !smp_ready)
+        fail("smp_ready still low 4 cycles after rst_n rose");
+    end
+
+    // core reset sequencer
+    if (reset_state == RESET_LOW) begin
+      reset_edges++;
+      if (reset_edges >= 3 && (smp_ready || disp_valid))
+        fail($sformatf("smp_ready %0b disp_valid %0b with rst_n low for %0d cycles",
+                       smp_ready, disp_valid, reset_edges));
+      if (reset_edges >= reset_low) begin
+        rst_n = 1'b1;
+        reset_state = RESET_RUN;
+        release_edges = 0;
+        reset_go = 1'b0;
+        filler_due = 1'b1;
+        last_progress = cycle;
+      end
+    end else if (reset_go && release_edges >= 6) begin
+      if (reset_wait > 0)
+        reset_wait--;
+      else begin
+        rst_n = 1'b0;
+        reset_state = RESET_LOW;
+        reset_edges = 0;
+        window_open = 1'b0;
+        have_previous = 1'b0;
+        close_cycles.delete();
+      end
+    end
+
+    // sample offer
+    if (offer_taken) begin
+      if (filler_due) begin
+        // Right after rst_n rises we offer a word without smp_first. The writer must hold it off until
+        // smp_ready rises and then drop it, because it hunts for smp_first after reset.
+        smp_valid = 1'b1;
+        smp_first = 1'b0;
+        smp_data = FILLER_WORD;
+        filler_due = 1'b0;
+        filler_offered = 1'b1;
+      end else if (sent < send_limit && !(stalls && $urandom_range(0, 99) < 30)) begin
+        smp_valid = 1'b1;
+        smp_first = sample_memory[sent][64];
+        smp_data = sample_memory[sent][63:0];
+      end else
+        smp_valid = 1'b0;
+    end
+    offer_taken = !smp_valid || smp_ready;
+    if (smp_valid && smp_ready) begin
+      last_progress = cycle;
+      if (filler_offered)
+        filler_offered = 1'b0;
+      else begin
+        track_window(smp_first);
+        sent++;
+      end
+    end
+
+    // displacement ready
+    if (!stalls)
+      disp_ready = 1'b1;
+    else if (long_stall_left > 0) begin
+      long_stall_left--;
+      disp_ready = 1'b0;
+    end else if (!long_stall_done && disp_valid) begin
+      long_stall_done = 1'b1;
+      long_stall_left = LONG_STALL_CYCLES;
+      disp_ready = 1'b0;
+    end else if (words_received < expect_total - 4)
+      disp_ready = $urandom_range(0, 99) >= 40;
+    else
+      disp_ready = 1'b1;
+
+    if (!disp_ready)
+      last_ready_low = cycle;
+    if (monitor_on && disp_valid && disp_ready)
+      take_display();
+    display_held = disp_valid && !disp_ready;
+    held_word = display_word;
+  end
+
+  // Register port checker
+  bit access_open = 1'b0;
+  bit ack_before = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (port_monitor_on) begin
+      if ($isunknown(reg_ack))
+        fail("unknown level on reg_ack");
+      if (reg_ack) begin
+        if (ack_before)
+          fail("reg_ack high for more than one reg_clk cycle");
+        if (!reg_rst_n)
+          fail("reg_ack while reg_rst_n is low");
+        if (!access_open)
+          fail("reg_ack with no request outstanding");
+        if ($isunknown(reg_rdata))
+          fail($sformatf("unknown reg_rdata %b with reg_ack", reg_rdata));
+        last_progress = cycle;
+      end
+      ack_before = reg_ack;
+    end
+  end
+
+  // Register master
+  // Start an access at a falling reg_clk edge (or as reg_rst_n rises), so the request is seen on the next
+  // rising edge. The request is held through the rising edge that ends the reg_ack cycle, as a master
+  // clocked by reg_clk would. An access cut by reg_rst_n drops its request and returns aborted.
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] value, output bit aborted);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    access_open = 1'b1;
+    value = '0;
+    aborted = 1'b0;
+    forever begin
+      @(negedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (reg_ack) begin
+        value = reg_rdata;
+        @(negedge reg_clk or negedge reg_rst_n);
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    access_open = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit aborted;
+    @(negedge reg_clk);
+    register_access(1'b1, address, data, value, aborted);
+    if (aborted)
+      fail($sformatf("write of 0x%02h cut by reg_rst_n", address));
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    bit aborted;
+    @(negedge reg_clk);
+    register_access(1'b0, address, '0, value, aborted);
+    if (aborted)
+      fail($sformatf("read of 0x%02h cut by reg_rst_n", address));
+  endtask
+
+  // Resets
+  task automatic pulse_core_reset(input int low_cycles, input int delay_cycles);
+    reset_low = low_cycles;
+    reset_wait = delay_cycles;
+    reset_go = 1'b1;
+    while (reset_go)
+      @(negedge clk);
+  endtask
+
+  task automatic pulse_port_reset(input int low_cycles);
+    logic [31:0] value;
+    bit aborted;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (low_cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    register_access(1'b0, CAPABILITY, '0, value, aborted);
+    if (aborted || value !== capability)
+      fail($sformatf("CAPABILITY read right after reg_rst_n returned %08h, expected %08h", value, capability));
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    int start = cycle;
+    do begin
+      read_register(STATUS, value);
+      if (cycle - start > IDLE_POLL_LIMIT)
+        fail($sformatf("STATUS still %08h after %0d cycles", value, IDLE_POLL_LIMIT));
+    end while (value[2:0] != 3'b000);
+  endtask
+
+  // rst_n pulsed at each clk offset during a read, then during a write
+  task automatic core_reset_sweep();
+    logic [31:0] pattern;
+    logic [31:0] value;
+    bit aborted;
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      pattern = 32'h0010_0000 | (offset << 4);
+      write_register(GAIN, pattern);
+      fork
+        begin
+          @(negedge reg_clk);
+          register_access(1'b0, GAIN, '0, value, aborted);
+        end
+        begin
+          @(posedge reg_req);
+          pulse_core_reset(5, offset);
+        end
+      join
+      if (value !== pattern && value !== GAIN_RESET)
+        fail($sformatf("GAIN read with rst_n at offset %0d returned %08h, expected %08h or %08h", offset, value,
+                       pattern, GAIN_RESET));
+      read_register(GAIN, value);
+      if (value !== GAIN_RESET)
+        fail($sformatf("GAIN is %08h after rst_n at offset %0d", value, offset));
+    end
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      pattern = 32'h0000_0400 | offset;
+      fork
+        begin
+          @(negedge reg_clk);
+          register_access(1'b1, WINDOW_START, pattern, value, aborted);
+        end
+        begin
+          @(posedge reg_req);
+          pulse_core_reset(5, offset);
+        end
+      join
+      read_register(WINDOW_START, value);
+      if (value !== pattern && value !== 32'h0)
+        fail($sformatf("WINDOW_START is %08h after a write of %08h with rst_n at offset %0d", value, pattern,
+                       offset));
+    end
+  endtask
+
+  // reg_rst_n pulsed at each clk offset during a write, with a read on the first edge after it
+  task automatic port_reset_sweep();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] probe;
+    bit aborted;
+    bit probe_aborted;
+    read_register(WINDOW_START, old_value);
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      // Neither value is zero, so a stale acknowledge of the write (which carries zero) shows up.
+      new_value = old_value ^ 32'h5a5;
+      fork
+        begin
+          @(negedge reg_clk);
+          register_access(1'b1, WINDOW_START, new_value, value, aborted);
+        end
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(negedge clk);
+          reg_rst_n = 1'b0;
+          repeat (3) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          register_access(1'b0, WINDOW_START, '0, probe, probe_aborted);
+        end
+      join
+      if (probe !== old_value && probe !== new_value)
+        fail($sformatf("WINDOW_START read after reg_rst_n at offset %0d returned %08h, expected %08h or %08h",
+                       offset, probe, old_value, new_value));
+      read_register(WINDOW_START, value);
+      if (value !== probe)
+        fail($sformatf("WINDOW_START moved from %08h to %08h after reg_rst_n at offset %0d", probe, value, offset));
+      old_value = value;
+    end
+  endtask
+
+  // Case commands
+  task automatic run_commands();
+    logic [95:0] command;
+    logic [7:0] op;
+    logic [7:0] address;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [15:0] c;
+    logic [31:0] value;
+    int words;
+    for (command_index = 0; command_index < COMMAND_DEPTH; command_index++) begin
+      command = command_memory[command_index];
+      {op, address, a, b, c} = command;
+      last_progress = cycle;
+      case (op)
+        OP_END:
+          return;
+
+        // Consecutive SENDs are merged so that smp_valid stays high across window boundaries.
+        OP_SEND: begin
+          words = a;
+          while (command_index + 1 < COMMAND_DEPTH && command_memory[command_index + 1][95:88] == OP_SEND) begin
+            command_index++;
+            words += command_memory[command_index][79:48];
+          end
+          if (send_limit + words > sample_total)
+            fail($sformatf("SEND of %0d words runs past the %0d in samples.hex", words, sample_total));
+          send_limit += words;
+          while (sent < send_limit)
+            @(negedge clk);
+        end
+
+        OP_WRITE:
+          write_register(address, a);
+
+        OP_READ: begin
+          read_register(address, value);
+          if ((value & b) !== (a & b))
+            fail($sformatf("READ 0x%02h returned %08h, expected %08h under mask %08h", address, value, a, b));
+          reads_checked++;
+        end
+
+        OP_WAIT_DISP:
+          while (words_received < a)
+            @(negedge clk);
+
+        OP_IDLE:
+          repeat (a) begin
+            @(negedge clk);
+            last_progress = cycle;
+          end
+
+        OP_CORE_RESET: begin
+          if (a < 4)
+            fail($sformatf("CORE_RESET of %0d cycles, rst_n needs at least 4", a));
+          pulse_core_reset(a, int'(c));
+        end
+
+        OP_PORT_RESET:
+          pulse_port_reset(a);
+
+        OP_WAIT_IDLE:
+          wait_idle();
+
+        default:
+          fail($sformatf("unknown command %024h", command));
+      endcase
+    end
+    fail("commands.hex has no END");
+  endtask
+
+  task automatic load_case();
+    string folder;
+    string names[3] = '{"samples.hex", "commands.hex", "expect.hex"};
+    int file;
+    folder = {"tests/cases/", test_name, "/"};
+    foreach (sample_memory[i])
+      sample_memory[i] = {1'b1, 67'h0};
+    foreach (expect_memory[i])
+      expect_memory[i] = {1'b1, 35'h0};
+    foreach (command_memory[i])
+      command_memory[i] = '0;
+    foreach (names[i]) begin
+      file = $fopen({folder, names[i]}, "r");
+      if (file == 0)
+        fail({"cannot open ", folder, names[i]});
+      $fclose(file);
+    end
+    $readmemh({folder, "samples.hex"}, sample_memory);
+    $readmemh({folder, "commands.hex"}, command_memory);
+    $readmemh({folder, "expect.hex"}, expect_memory);
+    sample_total = 0;
+    while (sample_total < SAMPLE_DEPTH && !sample_memory[sample_total][67])
+      sample_total++;
+    expect_total = 0;
+    while (expect_total < EXPECT_DEPTH && !expect_memory[expect_total][35])
+      expect_total++;
+  endtask
+
+  // Figures and bounds
+  task automatic report_figures();
+    int search_cycles = 512 * passes;
+    int ping_cycles;
+    $display("FIGURE lanes %0d", lanes);
+    if (latency_seen) begin
+      $display("FIGURE result_latency_cycles %0d", worst_latency);
+      if (worst_latency > search_cycles + 2048)
+        fail($sformatf("result latency %0d cycles exceeds %0d", worst_latency, search_cycles + 2048));
+    end
+    if (test_name == "workload") begin
+      if (pings_searched < 2)
+        fail("workload has fewer than two searched pings");
+      ping_cycles = (last_display_cycle - second_window_cycle + pings_searched / 2) / pings_searched;
+      $display("FIGURE ping_cycles %0d", ping_cycles);
+      if (ping_cycles > search_cycles + 4096)
+        fail($sformatf("ping takes %0d cycles, more than %0d", ping_cycles, search_cycles + 4096));
+    end
+  endtask
+
+  initial begin
+    bit aborted;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.7;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = name_hash(test_name);
+    reg_phase_ns = 1.0 + (name_hash(test_name) % 3800) / 100.0;
+    stalls = test_name == "stalls";
+    $display("test %s, clk %0.2f ns, reg_clk phase %0.2f ns, seed %0d", test_name, period_ns, reg_phase_ns, seed);
+    load_case();
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(reg_phase_ns);
+        forever #20.0 reg_clk = ~reg_clk;
+      end
+    join_none
+
+    // Reset, then CAPABILITY read on the first reg_clk edge after reg_rst_n rises
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    port_monitor_on = 1'b1;
+    register_access(1'b0, CAPABILITY, '0, capability, aborted);
+    lanes = int'(capability[7:0]);
+    passes = int'(capability[15:8]);
+    if (lanes != 4 && lanes != 8 && lanes != 12)
+      fail($sformatf("CAPABILITY %08h gives %0d lanes", capability, lanes));
+    if (passes != (64 + lanes / 4 - 1) / (lanes / 4))
+      fail($sformatf("CAPABILITY %08h gives %0d passes for %0d lanes", capability, passes, lanes));
+    while (reset_go || release_edges < 6)
+      @(negedge clk);
+    monitor_on = 1'b1;
+
+    run_commands();
+
+    repeat (64) @(negedge clk);
+    if (sent != sample_total)
+      fail($sformatf("%0d of %0d samples sent", sent, sample_total));
+    if (words_received != expect_total)
+      fail($sformatf("%0d of %0d displacement words received", words_received, expect_total));
+    if (stalls && (!long_stall_done || long_stall_left > 0))
+      fail("the long disp_ready stall did not run");
+    $display("checked %0d samples, %0d displacement words, %0d register reads", sent, words_received,
+             reads_checked);
+
+    if (test_name == "core_reset")
+      core_reset_sweep();
+    if (test_name == "port_reset")
+      port_reset_sweep();
+
+    report_figures();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,55 @@
+#!/bin/sh
+# Builds the testbench with Verilator and runs the named cases (default: all of them)
+set -eu
+cd "$(dirname "$0")/.."
+
+build=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p $build
+
+# The kit's model of the clock gate is built from primitives that Verilator rejects, so the RTL
+# simulation uses this behavioural latch-and-AND instead.
+cat > $build/sg13g2_slgcp_1.sv <<'EOF'
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+
+# Build
+verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-jobs 4 \
+  --top-module cbt_tb -Mdir $build/obj -o cbt_tb \
+  tb/cbt_tb.sv rtl/*.sv \
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $build/sg13g2_slgcp_1.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
+
+# Runs
+tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband"}
+failed=0
+total_start=$(date +%s.%N)
+for test in $tests; do
+  start=$(date +%s.%N)
+  $build/obj/cbt_tb +test=$test +period_ns=8.7 > $build/$test.log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if grep -q "^BENCH PASS" $build/$test.log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $build/$test.log; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=1
+  fi
+  figures=$(grep "^FIGURE" $build/$test.log | sed 's/^FIGURE //' | tr '\n' ' ')
+  printf '%-11s %s %6.2f s  %s\n' $test $verdict $seconds "$figures"
+  [ $verdict = PASS ] || grep -B2 "BENCH FAIL\|%Error\|Assertion failed" $build/$test.log | head -8
+done
+printf 'total %.2f s\n' $(echo "$(date +%s.%N) - $total_start" | bc)
+exit $failed
