@@ -22,3 +22,16 @@ Runs
      - none
      - none
      - 545,343 at LANES 8
+   * - bench, mutants, faults (signoff --only)
+     - b1e102f
+     - RTL simulation only: nine bench runs pass, mutants meet their bars, the planted read-stage fault fails the bench
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+
+The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
+listed in the README. The mutant run of b1e102f first failed on stale pending rows (signoff asks that a row
+under which nothing fails be removed), and the rows were removed in that commit.
