@@ -33,5 +33,5 @@ Runs
      - not placed
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
-listed in the README. The mutant run of b1e102f first failed on stale pending rows (signoff asks that a row
-under which nothing fails be removed), and the rows were removed in that commit.
+listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed
+on stale pending rows (signoff asks that a row under which nothing fails be removed); b1e102f removed them.

@@ -86,6 +86,16 @@ module cbt_tb;
   bit monitor_on = 1'b0;
   bit port_monitor_on = 1'b0;
 
+  // Handshake state
+  bit offer_taken = 1'b1;
+  logic [34:0] display_word;
+  logic [34:0] held_word = '0;
+  bit display_held = 1'b0;
+  bit access_open = 1'b0;
+  bit ack_before = 1'b0;
+
+  assign display_word = {disp_fault, disp_beam, disp_data};
+
   // Core reset sequencer, owned by the sample driver
   // Both resets start high and fall a few cycles later. A reset net that starts low never has a falling
   // edge in a two-state simulator, so flops on a gated clock would keep their initial value.
@@ -117,6 +127,7 @@ module cbt_tb;
   bit seeded = 1'b0;
   bit long_stall_done = 1'b0;
   int long_stall_left = 0;
+  int windows_before_stall = 0;
 
   // Register port results
   logic [31:0] capability = '0;
@@ -184,13 +195,6 @@ module cbt_tb;
       end
     end
   endtask
-
-  logic [34:0] display_word;
-  logic [34:0] held_word = '0;
-  bit display_held = 1'b0;
-  bit offer_taken = 1'b1;
-
-  assign display_word = {disp_fault, disp_beam, disp_data};
 
   always @(negedge clk) begin
     cycle++;
@@ -292,9 +296,12 @@ module cbt_tb;
     else if (long_stall_left > 0) begin
       long_stall_left--;
       disp_ready = 1'b0;
+      if (long_stall_left == 0 && windows_closed == windows_before_stall)
+        fail("no window closed during the long disp_ready stall");
     end else if (!long_stall_done && disp_valid) begin
       long_stall_done = 1'b1;
       long_stall_left = LONG_STALL_CYCLES;
+      windows_before_stall = windows_closed;
       disp_ready = 1'b0;
     end else if (words_received < expect_total - 4)
       disp_ready = $urandom_range(0, 99) >= 40;
@@ -310,9 +317,6 @@ module cbt_tb;
   end
 
   // Register port checker
-  bit access_open = 1'b0;
-  bit ack_before = 1'b0;
-
   always @(negedge reg_clk) begin
     if (port_monitor_on) begin
       if ($isunknown(reg_ack))
