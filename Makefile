@@ -33,7 +33,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: setup synth floorplan place cts route finish eco signoff handoff ci-flow check-setup-refuses check-floorplan \
 	check-floorplan-refuses check-four-state check-four-state-refuses scan-shift scan-shift-refuses \
-	measure-targets measure-targets-refuses layout-png power-sources report-place-timing clean-flow
+	measure-targets measure-targets-refuses sram-hold layout-png power-sources report-place-timing clean-flow
 
 # Kit and platform
 setup:
@@ -102,23 +102,48 @@ eco: route
 # sets the exit status.
 signoff: eco
 	status=0; \
-	signoff run signoff/cbt.toml || status=1; \
+	signoff run signoff/cbt.toml -D variant=$(lastword $(ECO_ROUNDS)) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	MEASURE_DB=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory measure-targets || status=1; \
+	$(MAKE) --no-print-directory sram-hold || status=1; \
 	exit $$status
 
-# Hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints
+# Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist and the constraints. The SPEFs are
+# sign-off's extraction of the last ECO round's database, and each Liberty model is written from its own.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
 handoff: eco
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for corner in typ slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	signoff run signoff/cbt.toml --only parasitics -D variant=$(lastword $(ECO_ROUNDS)) \
+	  --out $(HANDOFF)/extraction
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(HANDOFF)/extraction/parasitics/$${pair#*:}.spef; \
+	  test -s $$spef || { echo "handoff: no extraction at $$corner"; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$spef \
 	    $(OPENROAD) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	  test -s $(HANDOFF)/cbt_$$corner.lib || { echo "handoff: no Liberty at $$corner"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/cbt_$$corner.spef || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/cbt.gds
 	cp flow/cbt.sdc $(HANDOFF)/cbt.sdc
 	ls -l $(HANDOFF)
+
+# SRAM clock-pin slew and input hold at slow and fast on the final database, with sign-off's extraction
+SRAM_DB ?= $(ECO_RESULTS)/6_final.odb
+SRAM_SPEF_DIR ?= $(BUILD)/signoff/cbt/parasitics
+sram-hold:
+	mkdir -p $(REPORTS)
+	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  corner=$${pair%%:*}; spef=$(SRAM_SPEF_DIR)/$${pair#*:}.spef; \
+	  test -s $$spef || { echo "sram-hold: no extraction at $$corner ($$spef)"; exit 1; }; \
+	  SRAM_DB=$(SRAM_DB) SRAM_CORNER=$$corner SRAM_SPEF=$$spef \
+	    $(OPENROAD) -log $(LOGS)/sram_hold_$$corner.log scripts/sram_hold.tcl > /dev/null || exit 1; \
+	  grep -E '^(SRAM|A_)' $(LOGS)/sram_hold_$$corner.log > $(REPORTS)/sram_hold_$$corner.txt; \
+	  test $$(wc -l < $(REPORTS)/sram_hold_$$corner.txt) -eq 7 || { echo "sram-hold: report incomplete at $$corner"; exit 1; }; \
+	  cat $(REPORTS)/sram_hold_$$corner.txt; \
+	done
 
 # Checks on the placed design
 check-floorplan:

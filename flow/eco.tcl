@@ -10,13 +10,10 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set round [file tail $out]
 
 # Corners
+source [file join [file dirname [info script]] corners.tcl]
 define_corners slow fast
-read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+cbt_read_corner slow slow
+cbt_read_corner fast fast
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 
@@ -26,8 +23,8 @@ set ::env(SIGNOFF_MODE) func
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+read_spef -corner slow $spef_dir/[cbt_extraction slow].spef
+read_spef -corner fast $spef_dir/[cbt_extraction fast].spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 report_worst_slack -max -digits 3

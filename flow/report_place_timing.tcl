@@ -1,7 +1,7 @@
 # Placed timing in func at the slow corner, with placement parasitics
 
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+source [file join [file dirname [info script]] corners.tcl]
+cbt_read_corner slow
 read_db $::env(FLOW_RESULTS)/3_place.odb
 set ::env(SIGNOFF_MODE) func
 source $::env(PROJECT_SDC)

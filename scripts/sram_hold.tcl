@@ -1,18 +1,25 @@
 # SRAM clock pins and input hold at one corner, on a database with a clock tree
-# Usage: SRAM_DB=... SRAM_CORNER=slow|fast openroad -exit scripts/sram_hold.tcl
+# Usage: SRAM_DB=... SRAM_CORNER=slow|fast [SRAM_SPEF=...] openroad -exit scripts/sram_hold.tcl
+# With SRAM_SPEF (sign-off's extraction at that corner) the routed parasitics are read; without it, the
+# placement estimate is used. `make sram-hold` runs it on the final database after sign-off.
 
 set corner $::env(SRAM_CORNER)
-set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
-set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $::env(PLATFORM_DIR)/lib/$cell_lib.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_lib.lib
+source [file join [file dirname [info script]] .. flow corners.tcl]
+cbt_read_corner $corner
 read_db $::env(SRAM_DB)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
+  read_spef $::env(SRAM_SPEF)
+  set parasitics "sign-off's extraction"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "the placement estimate"
+}
+puts "SRAM parasitics at $corner: $parasitics"
 
 # Clock pins
 set slews {}

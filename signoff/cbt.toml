@@ -1,5 +1,7 @@
 include = ["signoff/cbt.limits.toml", "signoff/cbt.power.toml"]
 design = "design.json"
+# The deck and the extraction take tens of minutes on a 3.5 mm2 strip of 52,000 cells.
+patience = 4
 
 # The last ECO variant holds the routed database after the rounds of flow/eco.tcl;
 # -D variant=base -D stage=5_route reads the flow's own routed database.
