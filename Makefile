@@ -92,7 +92,8 @@ eco: route
 	  signoff run signoff/cbt.toml --only parasitics -D variant=$$from -D stage=5_route \
 	    --out $(ECO_WORK)/signoff_$$round || exit 1; \
 	  ECO_FROM=$$from_results ECO_SPEF_DIR=$(ECO_WORK)/signoff_$$round/parasitics ECO_RESULTS=$$results \
-	    $(OPENROAD) -log $(FLOW_WORK)/logs/ihp-sg13g2/cbt/$$round/eco.log flow/eco.tcl > /dev/null || exit 1; \
+	    stdbuf -o L $(OPENROAD) -log $(FLOW_WORK)/logs/ihp-sg13g2/cbt/$$round/eco.log flow/eco.tcl \
+	    > $(FLOW_WORK)/logs/ihp-sg13g2/cbt/$$round/eco.out 2>&1 || exit 1; \
 	  cp $$from_results/5_route.sdc $$results/5_route.sdc || exit 1; \
 	  $(ORFS) FLOW_VARIANT=$$round do-finish do-gds || exit 1; \
 	  from=$$round; \

@@ -136,6 +136,8 @@ puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Checkpoint after the first routing, for diagnosis if a later step stops
+write_db $out/5_2_eco_route.odb
 
 # Antennas
 # Nets routed again can break the antenna rules, so diodes go in and the router runs again, as in the
@@ -144,8 +146,9 @@ set antenna_rounds 0
 while {[repair_antennas] && $antenna_rounds < 5} {
   detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
+  puts "eco: antenna round $antenna_rounds routed"
 }
-check_antennas
+check_antennas -report_file $out/eco_antennas.rpt
 filler_placement $fill_cells
 global_connect
 check_placement
