@@ -39,11 +39,7 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-# The hand-off timing models (flow/handoff.tcl sets CBT_TIMING_MODEL) are written without the input driver,
-# which write_timing_model would otherwise count into every arc; the integrating top applies its own.
-if {![info exists ::env(CBT_TIMING_MODEL)] || $::env(CBT_TIMING_MODEL) ne "1"} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Derates

@@ -18,8 +18,13 @@ if {$corner eq "typ"} {
 # Timing model in func mode, on sign-off's extraction at this corner (HANDOFF_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-set ::env(CBT_TIMING_MODEL) 1
+# The constraints are read without their input driver, which write_timing_model would count into every arc;
+# the integrating top applies its own. set_driving_cell is a no-op while the file is read.
+rename set_driving_cell cbt_set_driving_cell
+proc set_driving_cell {args} {}
 source $::env(PROJECT_SDC)
+rename set_driving_cell {}
+rename cbt_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 write_timing_model -library_name cbt_$corner $out/cbt_$corner.lib
