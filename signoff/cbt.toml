@@ -79,3 +79,9 @@ to = ["u_core_reset.stage1"]
 stages = 2
 modes = ["func"]
 reason = "rst_n is synchronised on assertion and release by two flops without reset; the second gives the early reset that stops register access, and a third flop delays it by one cycle for the core reset"
+
+# The deck's extra rule sets run on one core each. On round 1's GDS (3.5 mm2, 52,000 cells) the front-end set
+# and the latch-up set were still running after two hours, as at every earlier attempt, so the full run leaves
+# them out, as a release of over 10,000 cells does; they run on their own (runs/route.rst).
+[decks]
+extra_rules = false
