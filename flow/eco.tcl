@@ -39,6 +39,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Placement estimates, then the extraction over them again: nets that repair creates or changes are then
+# estimated from placement, where they would otherwise fall back to wire-load models (EST-0027) and come out
+# far too light.
+estimate_parasitics -placement
+read_spef -corner slow $spef_dir/[cbt_extraction slow].spef
+read_spef -corner fast $spef_dir/[cbt_extraction fast].spef
+
 # Clock fanout
 # The tree's root buffers drive up to 16 sinks, against the Liberty fanout limit of 8.
 set split 0
@@ -94,6 +101,30 @@ puts "eco: $split clock split buffers"
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
 # nets that this round routes afresh.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# SRAM outputs
+# repair_design leaves a macro's output alone, and A_DOUT may drive only 64 fF. A buffer next to each such
+# pin takes over its net.
+report_check_types -max_capacitance -violators > $out/eco_capacitance.rpt
+set report_file [open $out/eco_capacitance.rpt]
+set report [read $report_file]
+close $report_file
+set sram_buffers 0
+foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found || [llength $loads] == 0} {
+    error "eco: no place or no load for a buffer on $pin_name"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_${round}_sram_out_$sram_buffers -net_name eco_${round}_sram_out_net_$sram_buffers
+  incr sram_buffers
+}
+puts "eco: $sram_buffers SRAM outputs buffered"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
