@@ -173,8 +173,10 @@ write_db $out/5_2_eco_route.odb
 # Antennas
 # Nets routed again can break the antenna rules, so diodes go in and the router runs again, as in the
 # flow's own routing stage.
+# repair_antennas returns 1 even when it finds nothing, so check_antennas decides whether to go on.
 set antenna_rounds 0
-while {[repair_antennas] && $antenna_rounds < 5} {
+while {[check_antennas] && $antenna_rounds < 5} {
+  repair_antennas
   detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
   puts "eco: antenna round $antenna_rounds routed"
