@@ -94,9 +94,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - low
      - The SRAM clock tap is about 1.0 ns ahead at slow. The hold-buffer budget comes from the slow tables at the
        tree's real clock slew, and hold is repaired at both corners.
-     - Run R1 (runs/route.rst): the banks' clocks arrive 1.13 ns ahead of the mean register leaf at slow, and
-       the worst SRAM input hold slack after repair is 0.148 ns at slow and 0.054 ns at fast, on placement
-       parasitics; sign-off's hold check at every corner
+     - Run S4 (runs/route.rst): after routing the banks' clocks arrive 0.82 to 0.85 ns ahead of the mean
+       register leaf at slow, and the worst SRAM input hold slack is 0.122 ns at slow and 0.107 ns at fast with
+       sign-off's extraction, with 25 hold buffers against a budget of 17; sign-off's hold check at every corner
    * - DR12
      - The broadband lag is fixed at one sample. The gain then multiplies the lag-one phase noise by the ping
        interval, and an error of 1/4,096 turn already gives the wrong phase integer without a fault.

@@ -611,33 +611,47 @@ follows:
 The method was fixed here before the clock tree was built, and the clock-tree step was asked to keep the slew at
 every A_CLK pin at or below 0.35 ns, where the 1.0 ns advance covers the A_ADDR and A_DIN hold on its own.
 
-The clock-tree run R1 (runs/route.rst, commit f144b5c) gave a slew of at most 0.044 ns at A_CLK and an advance of
-1.13 ns on the mean register leaf, well inside the slew that the method assumed. The budget steps were not
-worked through pin by pin. Instead, hold repair at both corners was left to size the buffers, and put 20 of its
-155 hold buffers on the A_ADDR nets. The table gives the slack that remained after repair, from scripts/sram_hold.tcl on placement
-parasitics.
+At the clock tree (run R1, f144b5c, placement parasitics) the slew at A_CLK was at most 0.044 ns and the advance
+1.13 ns on the mean register leaf, well inside the slew that the method assumed. The budget was not worked
+through before the tree; hold repair at both corners was left to size the buffers. It has since been computed
+by the method on the final database of run S4 (22d5e50) with sign-off's extraction (`make sram-hold`). For each
+pin we take the hold slack without the hold buffers on its path, and divide any shortfall by the delay of one
+such buffer at that corner. After routing the advance is 0.82 to 0.85 ns on the mean register leaf, and the
+A_ADDR registers (``addr_q`` in each bank) sit on leaves that arrive early, so a few address pins fall short
+at slow. The control and data inputs need no buffer at either corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 22 22
+   :widths: 16 10 18 18 14 12 12
 
    * - Group
      - Pins
      - Hold slack, slow
      - Hold slack, fast
-     - Hold buffers
+     - Without buffers, slow
+     - Budget, slow / fast
+     - Buffers placed
    * - A_ADDR
      - 8 x 9
-     - 0.148 ns
-     - 0.054 ns
-     - 20
+     - 0.122 ns
+     - 0.107 ns
+     - -0.130 ns
+     - 17 / 1
+     - 25
    * - A_DIN
      - 8 x 64
-     - 1.328 ns
-     - 0.567 ns
+     - 0.616 ns
+     - 0.307 ns
+     - 0.616 ns
+     - 0 / 0
      - 0
    * - A_MEN, A_WEN, A_REN
      - 8 x 3
-     - 0.467 ns
-     - 0.133 ns
+     - 0.461 ns
+     - 0.216 ns
+     - 0.461 ns
+     - 0 / 0
      - 0
+
+Repair placed eight more than the budget. It worked at both corners with a 50 ps margin, which the method leaves
+out.

@@ -141,3 +141,140 @@ flow/handoff.tcl was run by hand on round 1's finished database, one session a c
 `make handoff` does after the ECO rounds. It wrote the netlist (9.9 MB), the abstract LEF, the SPEF (52,867 nets)
 and a Liberty timing model for each corner; `make handoff` itself, which also copies the GDS and the
 constraints, has not been run as a whole.
+
+Rebuild from the committed flow (R2)
+------------------------------------
+
+R1's database had been made before the tap script named its buffers apart from their nets, so a clean
+checkout of eb09786 was built again to routing in a build folder of its own (`make route`, 8 threads). It
+took 62 minutes: placement 10, the tree 3, global route 11 and detailed route 55 (with two antenna rounds).
+Every figure that R1 gave came out the same: placed WNS +0.110 ns (`make report-place-timing`), utilisation
+52.79%, outline 4.0000:1, and the tree's insertion delay and tap advance below (`make measure-targets` on
+4_cts.odb, placement parasitics). Routed setup at sign-off's extraction was again -0.735 ns.
+
+.. code-block:: text
+
+   FIGURE clk insertion delay        min 1.447, mean 1.646, max 1.795 ns over 4713 register leaves
+   FIGURE tap advance                min 1.131, max 1.131 ns against the mean clk leaf, target about 1.0 ns
+
+ECO rounds on R2 (E3 and E4)
+----------------------------
+
+`make eco` then ran both rounds of flow/eco.tcl as committed at 3717303 on R2's database. Round 1 found all
+four clock roots (the writer's three gated roots and ``reg_clk``) and put their sixteen sinks behind two new
+buffers each; the last session's split had found no pins on the writer's escaped names and left the root at
+fanout 9 where it did work. Its own figures:
+
+.. code-block:: text
+
+   round 1 (E3)                                   round 2 (E4)
+   worst slack max -0.735                         worst slack max -0.060
+   eco: 8 clock split buffers                     eco: 0 clock split buffers
+   Inserted 133 buffers in 213 nets.              Inserted 35 buffers in 97 nets.
+   setup final WNS +0.097 (margin 0.1)            setup final WNS +0.102 (margin 0.1)
+   Inserted 15 hold buffers.                      Inserted 3 hold buffers.
+   eco: 653 nets to route again                   eco: 100 nets to route again
+   antennas 27, 6, 2, 1, 0, 0 over five rounds    antennas 8, 3, 0, 0, 0, 0 over five rounds
+
+The rounds took 95 and 82 minutes on 8 threads, extraction and finishing included, most of it in detailed
+routing. The antenna loop ran all five rounds both times, because repair_antennas returns 1 even when it finds
+nothing, and each extra round cost 6 to 8 minutes of routing. 025c2fb lets check_antennas end the loop.
+
+A sign-off of round 1 alone (`signoff run --only slack,electrical,antenna -D variant=eco1`) gave:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.0597 ns (at least 0), u_reg_port/bundle_addr[1]$_DFFE_PP_/Q to
+        u_regs/rdata_hold[10]$_DFFE_PN0P_/D; 1 of 15002 endpoints miss
+   fail slew/func/slow_1p08V_125C: 28 pins over; worst u_bank_1_1/u_sram/u_macro/A_DIN[7] 1.579 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 31 pins over; worst fanout7738/X 547.9 fF (at most 300)
+   antenna: no net over the limit
+
+The capacitance misses sat on buffers that the round's own repair_design had put in. With only the extraction
+read, every net that repair creates falls back to wire-load models (EST-0027 in the round's log), so those
+nets looked light, and after routing they were not. Repair also leaves a macro's output alone, so the SRAM
+A_DOUT pins over their 64 fF limit stayed. Round 2 repaired the first kind on the new extraction, and made a
+few more of them. flow/eco.tcl at 49394eb now estimates every net from placement after the incremental route
+starts and reads the extraction over that, so that changed nets are estimated again from placement, and it
+buffers each A_DOUT pin over its limit. Run through repair on E3's database, that left one capacitance
+violator where there had been 15, and no EST-0027. It has not been routed or signed off.
+
+Two exploratory runs of round 2 on R1's round 1 ran in the shared build folder. The first ended right after
+the router's post-processing with no message (its output went to /dev/null and its log is buffered); the
+same script, rerun with its output kept, passed that point. The cause is not known. The round now writes a
+checkpoint after its first routing and keeps its output in eco.out.
+
+Sign-off after round 2 (S4)
+---------------------------
+
+`make signoff` on round 2's database (sign-off configuration of 22d5e50, with the deck's extra rule sets left
+out) gave SIGNOFF FAIL with 26 checks passed. Setup, antenna and DRC failed only on their pending rows, under
+which nothing was left, and the run record had no row yet; both are mended in the commit that records this
+run. The one real miss is electrical:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1378 s
+   FAIL  drc          3 of 4 items passed, 1422 s
+           fail pending/*: nothing fails under the pending row cbt:drc:*: remove the row
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   OPEN  electrical   12 of 19 items passed, 255 s
+           fail capacitance/func/slow_1p08V_125C: 16 pins over; worst fanout7857/X 374.3 fF (at most 300),
+                wire7850/X 358.1 fF (at most 300)
+           fail capacitance/func/fast_1p32V_m40C: 1 pins over; worst u_bank_1_1/u_sram/u_macro/A_DOUT[48]
+                64.68 fF (at most 64)
+           fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1],
+                scan_out[0], scan_out[1], scan_out[2] and 4 more
+   figures: setup_slack_ns=0.034716 hold_slack_ns=0.051845 power_mw=45.988 ir_drop_pct=0.1199 drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2 (R1, ECO round 1)
+     - S4 (R2, ECO rounds 1 and 2)
+   * - Setup WNS, func, slow
+     - -0.049 ns, 3 endpoints
+     - +0.035 ns
+   * - Hold WNS (fast)
+     - met
+     - +0.052 ns
+   * - Slew, capacitance, fanout pins over (func, slow)
+     - 22, 47, 4
+     - 0, 16, 0
+   * - Antenna nets
+     - 26
+     - 0
+   * - DRC
+     - not finished
+     - main and wells rules clean; extra rule sets not run
+   * - LVS
+     - clean
+     - clean
+
+The same `make signoff` then ran the project's scripts on the final database. The scan shift passed through
+all eight chains (930 shift cycles, 0 wrong bits), the four-state simulation passed, and every target that
+measure-targets judges passed. After routing the SRAM tap leads the mean register leaf by 0.82 to 0.85 ns and
+each bank's own leaves by 0.71 to 0.81 ns, against 1.13 ns at the tree on placement parasitics. Both trees came out slower once routed and
+extracted, the tap more so (A_CLK from 0.52 to 1.32 ns, the mean register leaf from 1.65 to 2.15 ns). Hold on the SRAM inputs (`make sram-hold`, sign-off's extraction):
+
+.. code-block:: text
+
+   A_ADDR    72 pins, worst hold slack 0.122492 ns at slow, 25 hold buffers next to the pins, -0.130 ns without them, budget 17 hold buffers
+   A_DIN    512 pins, worst hold slack 0.615822 ns at slow, 0 hold buffers next to the pins, 0.616 ns without them, budget 0 hold buffers
+   A_ADDR    72 pins, worst hold slack 0.107005 ns at fast, 25 hold buffers next to the pins, -0.011 ns without them, budget 1 hold buffers
+
+The A_ADDR launch registers (``u_bank_*/addr_q``) sit on register-tree leaves that arrive early, so the
+advance that their pins see is smaller than the bank average, and a few need one hold buffer at slow. The
+budget by the floorplan method is 17 buffers at slow and 1 at fast. Repair put in 25; it worked at both
+corners with a 50 ps margin, which the method does not count.
+
+The extra rule sets of the deck ran on their own (`signoff run --only drc -D variant=eco1`, before the
+configuration left them out) on the GDS of R1's first ECO round, which has the same floorplan and nearly the
+same cells. Four of the six sets, and the main and wells sets, finished with no marker; the front-end set
+(NW, Act, Gat and the rest) and the latch-up set (LU.c) were still running after more than four and a half
+hours each, one core each, when the session closed. They are not known on any GDS of this design.
+
+`make handoff` wrote the views from round 2's database, each Liberty model in a session of its own on the
+extraction of its corner, with the input driver left out of the constraints it read: cbt.gds, cbt.lef, cbt.v,
+cbt.sdc, and cbt_typ, cbt_slow and cbt_fast as .lib and .spef.

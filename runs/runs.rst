@@ -85,6 +85,42 @@ Runs
      - 0
      - router 0, 26 antenna nets; deck not finished
      - 66 buffers and 10 hold buffers added
+   * - X1, exploratory round 2 on E1 (runs/route.rst)
+     - ed407e7, then 3f9ffa7
+     - ECO round 2 on R1's round 1; the first attempt ended silently after routing, the rerun was stopped in its antenna rounds
+     - +0.079 on the round's own estimate
+     - not signed off
+     - not signed off
+     - 0
+     - none
+     - not kept
+   * - R2, rebuild through routing (runs/route.rst)
+     - eb09786
+     - clean checkout, routed; every R1 figure repeated
+     - +0.110 placed; -0.735 routed (func, slow, extracted)
+     - 0 placed
+     - repaired at the tree
+     - 0
+     - router 0
+     - 45,734 synthesised
+   * - E3 and S3, ECO round 1 on R2 (runs/route.rst)
+     - 3717303
+     - ECO, finish, GDS; sign-off of slack, electrical and antenna only
+     - -0.060 (func, slow, extracted; the bundle crossing's set_max_delay)
+     - 1 endpoint
+     - met at every corner
+     - 0
+     - router 0, antenna 0
+     - 133 buffers, 15 hold buffers, 8 clock split buffers
+   * - E4 and S4, ECO round 2 on R2 and full sign-off (runs/route.rst)
+     - 3717303 (ECO), 22d5e50 (sign-off)
+     - ECO, finish, GDS, full sign-off, scan shift, four-state, measure-targets, sram-hold, hand-off views
+     - +0.035 (func, slow, extracted)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - main and wells rules 0 markers, LVS clean; extra rule sets not run
+     - 53,022 placed cells
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

@@ -16,43 +16,59 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at 70ebf96, the last RTL change (the resolver's
-two-cycle product); since then an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The last full sign-off (run S4, runs/route.rst) ends SIGNOFF FAIL: every
+miss that remains is capacitance and port buffering in the electrical check, listed in signoff/pending, and
+the other failures in that run are the pending rows that had nothing left under them, since removed, and the
+run record, since written. RTL freeze is declared at 70ebf96, the last RTL change (the resolver's two-cycle
+product); since then an RTL change needs a reason from a report, a review or a failing test.
+
+Run S4 was made in a clean checkout with an empty build folder: `make route` at eb09786, `make eco` at 3717303
+and `make signoff` and `make handoff` at 22d5e50. The flow files that each stage reads are the same at all
+three commits. The ECO script changed after it (49394eb, 025c2fb) and has not been run through routing since.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | about 32,000 (locked ceiling 64,000) | 45,342 synthesised; 52,391 after the clock tree with scan, repair and hold buffers | R1 (runs/route.rst), f144b5c |
-| lanes | 4 to 12 | 8 | bench, 70ebf96 |
-| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | bench, 70ebf96 |
-| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | bench, 70ebf96 |
-| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | signoff faults, b1e102f |
-| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.110 ns, TNS 0 (ideal clocks, placement parasitics) | R1, f144b5c |
-| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | -0.049 ns, 3 of 15,002 endpoints (func, slow, extracted); shift met | S2 (runs/route.rst), ECO round 1 on 4fd4246 |
-| hold | met at every corner | met in func and shift at slow, typical and fast | S2 (runs/route.rst), ECO round 1 on 4fd4246 |
-| register clock | 40 ns, asynchronous | met (sign-off slack in func and shift) | S2 (runs/route.rst), ECO round 1 on 4fd4246 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | 22 slew, 47 capacitance and 4 clock-root fanout pins over at slow | S2 (runs/route.rst), ECO round 1 on 4fd4246 |
-| utilisation | 53% at the floorplan | 52.79% (synthesised cells and macros over the core) | R1, f144b5c |
-| outline | 4:1 | 4.0000:1 (3,749.76 x 937.44 um) | R1, f144b5c |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | held by the floorplan check and sign-off's routing check | R1, f144b5c |
-| SRAM clock advance | about 1.0 ns at slow | 1.13 ns on the mean register leaf | R1 clock tree, f144b5c |
-| static IR drop | 3% a rail (block share 1.5%) | 0.11% VDD, 0.12% VSS, fed at the assumed TopMetal2 crossings | S1 (runs/route.rst), b83030b |
-| DRC, LVS | clean, no waiver | DRC not finished (open); LVS clean | S2 (runs/route.rst), ECO round 1 on 4fd4246 |
-| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches | signoff coverage, f144b5c |
+| cells | about 32,000 (locked ceiling 64,000) | 45,734 synthesised; 53,022 placed after the tree, repair, two ECO rounds and 255 antenna diodes | S4, 22d5e50 |
+| lanes | 4 to 12 | 8 | S4 bench, 22d5e50 |
+| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S4 bench, 22d5e50 |
+| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S4 bench, 22d5e50 |
+| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S4 faults, 22d5e50 |
+| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.110 ns, TNS 0 (ideal clocks, placement parasitics) | R2 (runs/route.rst), eb09786 |
+| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | +0.035 ns in func at slow; typical +1.92, fast +2.89; shift met | S4, 22d5e50 |
+| hold | met at every corner | +0.052 ns at fast, +0.104 typical, +0.122 slow, in func and shift | S4, 22d5e50 |
+| register clock | 40 ns, asynchronous | met, crossings by set_max_delay met | S4, 22d5e50 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | slew and fanout met; 16 capacitance pins over at slow (worst 374 fF against 300), A_DOUT[48] at 64.7 fF against 64 at fast; 9 scan ports without a port buffer | S4, 22d5e50 |
+| utilisation | 53% at the floorplan | 52.79% (synthesised cells and macros over the core); 58.78% at the end | S4 measure-targets, 22d5e50 |
+| outline | 4:1 | 4.0000:1 (3,749.76 x 937.44 um) | S4 measure-targets, 22d5e50 |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S4, 22d5e50 |
+| clock tree | balanced from the centre | clk leaves at 1.881 to 2.404 ns (mean 2.148) at slow, extracted | S4 measure-targets, 22d5e50 |
+| SRAM clock advance | about 1.0 ns at slow | 0.82 to 0.85 ns on the mean register leaf, 0.71 to 0.81 ns on each bank's own leaves (1.13 ns at the tree, placement parasitics) | S4 measure-targets, 22d5e50 |
+| SRAM input hold | met at both corners, buffers against the budget | A_ADDR +0.122 ns slow, +0.107 ns fast with 25 hold buffers; budget by the floorplan method 17 at slow, 1 at fast; other inputs need none | S4 sram-hold, 22d5e50 |
+| static IR drop | 3% a rail (block share 1.5%) | 0.11% VDD, 0.12% VSS, fed at the assumed TopMetal2 crossings | S4, 22d5e50 |
+| power | reported | 46.0 mW on the workload at typical (clock 18.0 mW) | S4, 22d5e50 |
+| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S4, 22d5e50 |
+| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches | S4, 22d5e50 |
 
-Closed: lock, design, bench, mutants (seven survivors argued below), coverage, size, structure,
-equivalence, RTL comparison, crossings, gate-level simulation, placement, routing, grid, macros, clocks, SDC,
-constraints, exceptions, power, IR drop and LVS in sign-off (run S2); the planted read-stage fault is caught; the
-lane count; the model's self-checks; the setup script and its refusal of the platform's SRAM Liberty; placement
-with scan within 5% of the period; the floorplan and scan check; `signoff --early` on the placed database; the
-scan shift through all eight chains on the final netlist; the four-state simulation; the target measurements.
-The latency and throughput bounds are sign-off's goals, judged from the bench's FIGURE lines.
+Closed in S4: lock, design, bench, size, coverage, structure, crossings, placement, antenna, equivalence,
+parasitics, grid, setup and hold slack at every corner in both modes, corners, macros, mutants (seven survivors
+argued below), gate-level simulation, constraints, clocks, exceptions, SDC, power, routing, IR drop, the RTL
+comparison, LVS, DRC (main rules), the goals and the planted fault. The project's own scripts passed on the
+final database in the same `make signoff`: the scan shift through all eight chains (930 shift cycles, 0 wrong
+bits), the four-state simulation, the target measurements and the SRAM hold report. `make handoff` wrote the
+GDS, LEF, netlist, constraints, and Liberty and SPEF at typical, slow and fast.
 
-Open, each in signoff/pending with its figure: setup at the slow corner (-0.049 ns on three endpoints),
-slew, capacitance and clock-root fanout, 26 antenna nets that the first ECO round routed again, and DRC, whose
-run did not finish in the session. The committed flow runs a second ECO round (`ECO_ROUNDS := eco1 eco2`) aimed
-at these misses; that round was started but has not been signed off, so the figures above come from round 1.
-Two locked limits read differently from the statement of work (the cell count and the IR-drop share); they are
-listed as pending rows of the project's own.
+Open:
+- Electrical (signoff/pending): the capacitance misses sit on buffers that the second ECO round sized on
+  wire-load models, plus one SRAM output. flow/eco.tcl now estimates such nets from placement and buffers SRAM
+  outputs; tried through repair only. The nine scan ports meet a flop or its output without a port buffer.
+- The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as a release of over
+  10,000 cells does: on this strip their front-end and latch-up sets did not finish in two hours. Run on their
+  own on an earlier GDS of the same floorplan (first ECO round of R1), four of the six sets finished with no
+  marker, and the front-end and latch-up sets were still running when this session closed.
+- Two locked limits read differently from the statement of work (the cell count and the IR-drop share); they
+  stand as pending rows of the project's own.
+- The SRAM clock advance came out at 0.82 to 0.85 ns after routing, under the planned 1.0 ns; the tap's own
+  routed wire is slower than its estimate at the tree. Hold and setup are met with it.
 
 Mutant survivors: seven remain and are argued from the code in runs/mutants.rst. Six change nothing at the ports
 at 8 lanes; the seventh (`start` stuck at 1 in `cbt_reg_port`) shows only to a register master that changes its
@@ -78,7 +94,12 @@ calls it.
 
 ## Building
 
-`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the ECO
-stage); `make signoff` adds the full sign-off run and the project's own checks. Other targets: `check-floorplan`,
-`scan-shift`, `check-four-state`, `measure-targets`, `power-sources` and `layout-png`, each with a `-refuses`
-target that shows it failing on a bad input where one exists.
+`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two
+ECO rounds, about 4 hours on 8 threads); `make signoff` adds the full sign-off run and the project's own
+checks (scan shift, four-state simulation, target measurements and the SRAM hold report), and `make handoff`
+writes the hand-off views to build/handoff. Both rebuild the ECO rounds first; to judge an existing build
+without that, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. Other targets:
+`check-floorplan`, `scan-shift`, `check-four-state`, `measure-targets`, `sram-hold`, `power-sources`,
+`report-place-timing` and `layout-png`, each with a `-refuses` target that shows it failing on a bad input where
+one exists. The sign-off run needs about 25 minutes, mostly DRC and LVS; `patience = 4` in signoff/cbt.toml
+gives its tools room on this strip.
