@@ -278,3 +278,8 @@ hours each, one core each, when the session closed. They are not known on any GD
 `make handoff` wrote the views from round 2's database, each Liberty model in a session of its own on the
 extraction of its corner, with the input driver left out of the constraints it read: cbt.gds, cbt.lef, cbt.v,
 cbt.sdc, and cbt_typ, cbt_slow and cbt_fast as .lib and .spef.
+
+A second full run on the same database, with `--record` (S5, `signoff run signoff/cbt.toml -D variant=eco2
+--record`), gave the same checks and figures and wrote runs/signoff.csv, which sign-off's record check compares
+later runs with. It was started before the pending rows were brought up to date, so it failed on the same three
+empty rows as S4.

@@ -19,7 +19,7 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 The design is **not signed off**. The last full sign-off (run S4, runs/route.rst) ends SIGNOFF FAIL: every
 miss that remains is capacitance and port buffering in the electrical check, listed in signoff/pending, and
 the other failures in that run are the pending rows that had nothing left under them, since removed, and the
-run record, since written. RTL freeze is declared at 70ebf96, the last RTL change (the resolver's two-cycle
+run record, since written by a second run with `--record` (S5) to runs/signoff.csv. RTL freeze is declared at 70ebf96, the last RTL change (the resolver's two-cycle
 product); since then an RTL change needs a reason from a report, a review or a failing test.
 
 Run S4 was made in a clean checkout with an empty build folder: `make route` at eb09786, `make eco` at 3717303
