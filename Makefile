@@ -113,19 +113,18 @@ signoff: eco
 # Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist and the constraints. The SPEFs are
 # sign-off's extraction of the last ECO round's database, and each Liberty model is written from its own.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := typ:typ_1p20V_25C slow:slow_1p08V_125C fast:fast_1p32V_m40C
 handoff: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	signoff run signoff/cbt.toml --only parasitics -D variant=$(lastword $(ECO_ROUNDS)) \
 	  --out $(HANDOFF)/extraction
-	for pair in $(HANDOFF_CORNERS); do \
-	  corner=$${pair%%:*}; spef=$(HANDOFF)/extraction/parasitics/$${pair#*:}.spef; \
-	  test -s $$spef || { echo "handoff: no extraction at $$corner"; exit 1; }; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_SPEF=$$spef \
-	    $(OPENROAD) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	for corner in typ slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF_DIR=$(HANDOFF)/extraction/parasitics \
+	    $(OPENROAD) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+	    || { tail -3 $(LOGS)/handoff_$$corner.log; exit 1; }; \
 	  test -s $(HANDOFF)/cbt_$$corner.lib || { echo "handoff: no Liberty at $$corner"; exit 1; }; \
-	  cp $$spef $(HANDOFF)/cbt_$$corner.spef || exit 1; \
+	  test -s $(HANDOFF)/cbt_$$corner.spef || { echo "handoff: no SPEF at $$corner"; exit 1; }; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/cbt.gds
 	cp flow/cbt.sdc $(HANDOFF)/cbt.sdc
@@ -136,11 +135,10 @@ SRAM_DB ?= $(ECO_RESULTS)/6_final.odb
 SRAM_SPEF_DIR ?= $(BUILD)/signoff/cbt/parasitics
 sram-hold:
 	mkdir -p $(REPORTS)
-	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	  corner=$${pair%%:*}; spef=$(SRAM_SPEF_DIR)/$${pair#*:}.spef; \
-	  test -s $$spef || { echo "sram-hold: no extraction at $$corner ($$spef)"; exit 1; }; \
-	  SRAM_DB=$(SRAM_DB) SRAM_CORNER=$$corner SRAM_SPEF=$$spef \
-	    $(OPENROAD) -log $(LOGS)/sram_hold_$$corner.log scripts/sram_hold.tcl > /dev/null || exit 1; \
+	for corner in slow fast; do \
+	  SRAM_DB=$(SRAM_DB) SRAM_CORNER=$$corner SRAM_SPEF_DIR=$(SRAM_SPEF_DIR) \
+	    $(OPENROAD) -log $(LOGS)/sram_hold_$$corner.log scripts/sram_hold.tcl > /dev/null \
+	    || { tail -3 $(LOGS)/sram_hold_$$corner.log; exit 1; }; \
 	  grep -E '^(SRAM|A_)' $(LOGS)/sram_hold_$$corner.log > $(REPORTS)/sram_hold_$$corner.txt; \
 	  test $$(wc -l < $(REPORTS)/sram_hold_$$corner.txt) -eq 7 || { echo "sram-hold: report incomplete at $$corner"; exit 1; }; \
 	  cat $(REPORTS)/sram_hold_$$corner.txt; \

@@ -28,3 +28,12 @@ proc cbt_read_corner {corner {sta_corner ""}} {
 proc cbt_extraction {corner} {
   return [dict get $::cbt_corners $corner extraction]
 }
+
+# Sign-off's SPEF of one corner in a parasitics folder; a missing or empty file stops the script.
+proc cbt_extraction_file {folder corner} {
+  set spef $folder/[cbt_extraction $corner].spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    utl::error FLW 951 "no extraction at $corner ($spef)"
+  }
+  return $spef
+}

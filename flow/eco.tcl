@@ -17,20 +17,6 @@ cbt_read_corner fast fast
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 
-# Constraints and parasitics, as sign-off reads them
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-source $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $spef_dir/[cbt_extraction slow].spef
-read_spef -corner fast $spef_dir/[cbt_extraction fast].spef
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
-
 # Starting point of every cell
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -39,12 +25,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Placement estimates, then the extraction over them again: nets that repair creates or changes are then
+# Constraints and parasitics, as sign-off reads them
+# Placement estimates go in first and the extraction over them: nets that repair creates or changes are then
 # estimated from placement, where they would otherwise fall back to wire-load models (EST-0027) and come out
-# far too light.
+# far too light. The estimate must follow the incremental route's start (EST-0104 otherwise).
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-read_spef -corner slow $spef_dir/[cbt_extraction slow].spef
-read_spef -corner fast $spef_dir/[cbt_extraction fast].spef
+read_spef -corner slow [cbt_extraction_file $spef_dir slow]
+read_spef -corner fast [cbt_extraction_file $spef_dir fast]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
 
 # Clock fanout
 # The tree's root buffers drive up to 16 sinks, against the Liberty fanout limit of 8.
@@ -110,6 +107,7 @@ set report_file [open $out/eco_capacitance.rpt]
 set report [read $report_file]
 close $report_file
 set sram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
 foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
   set pin [get_pins $pin_name]
   set net [get_nets -of_objects $pin]
@@ -118,7 +116,6 @@ foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
   if {!$found || [llength $loads] == 0} {
     error "eco: no place or no load for a buffer on $pin_name"
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_${round}_sram_out_$sram_buffers -net_name eco_${round}_sram_out_net_$sram_buffers

@@ -1,7 +1,7 @@
 # SRAM clock pins and input hold at one corner, on a database with a clock tree
-# Usage: SRAM_DB=... SRAM_CORNER=slow|fast [SRAM_SPEF=...] [SRAM_GROUPS=...] openroad -exit scripts/sram_hold.tcl
-# With SRAM_SPEF (sign-off's extraction at that corner) the routed parasitics are read; without it, the
-# placement estimate is used. SRAM_GROUPS replaces the five input groups by its own list of pin names.
+# Usage: SRAM_DB=... SRAM_CORNER=slow|fast [SRAM_SPEF_DIR=...] [SRAM_GROUPS=...] openroad -exit scripts/sram_hold.tcl
+# With SRAM_SPEF_DIR (sign-off's parasitics folder) the routed parasitics of the corner are read; without it,
+# the placement estimate is used. SRAM_GROUPS replaces the five input groups by its own list of pin names.
 # `make sram-hold` runs it on the final database after sign-off.
 
 set corner $::env(SRAM_CORNER)
@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
-  read_spef $::env(SRAM_SPEF)
+if {[info exists ::env(SRAM_SPEF_DIR)] && $::env(SRAM_SPEF_DIR) ne ""} {
+  read_spef [cbt_extraction_file $::env(SRAM_SPEF_DIR) $corner]
   set parasitics "sign-off's extraction"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl

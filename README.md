@@ -24,7 +24,7 @@ product); since then an RTL change needs a reason from a report, a review or a f
 
 Run S4 was made in a clean checkout with an empty build folder: `make route` at eb09786, `make eco` at 3717303
 and `make signoff` and `make handoff` at 22d5e50. The flow files that each stage reads are the same at all
-three commits. The ECO script changed after it (49394eb, 025c2fb) and has not been run through routing since.
+three commits. The ECO script changed after it (49394eb, 025c2fb, 8eb8bb6) and has not been run through routing since.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
