@@ -64,6 +64,18 @@ class Code:
         return np.exp(2j * np.pi * np.outer(time, self.order) / CODE_PERIOD) @ self.coeff
 
 
+class SharpCode:
+    """Full-band code of unit-modulus samples with random phases, repeating every CODE_PERIOD samples."""
+
+    # Its correlation is a single lag wide, but only at whole-sample delays, because the code is looked up and
+    # not interpolated. Echoes that use it must have integer onsets and lags.
+    def __init__(self, rng):
+        self.values = np.exp(2j * np.pi * rng.uniform(size=CODE_PERIOD))
+
+    def __call__(self, time):
+        return self.values[np.round(time).astype(np.int64) % CODE_PERIOD]
+
+
 @dataclass
 class Echo:
     code: Code
@@ -881,8 +893,66 @@ def case_broadband(directory):
     return case
 
 
+def outside_magnitudes(previous, current, config):
+    """Magnitudes at lags +32 and +33, which the 12-lane last pass forms and the peak unit drops."""
+    sum_i, sum_q = model.lag_sums(model.unpack_words(current), model.unpack_words(previous), config.start,
+                                  config.centre + 2)
+    return [[model.magnitude(sum_i[row, beam], sum_q[row, beam]) for beam in range(BEAMS)] for row in (62, 63)]
+
+
+def case_lag_window(directory):
+    case = Case("lag_window", 110)
+    rng = case.rng
+    displacement = (1.25, -2.40, 0.65, 2.95)
+    centre = -3
+
+    # Beams 0, 1 and 3 pair a weak echo inside the window with a stronger sharp echo at +32 or +33, and
+    # beam 2 has a single echo whose peak lies between +33 and +34. The lags below are relative to the centre.
+    inside = [Echo(Code(rng, 64), 30, 300, centre + lag, displacement[beam], rng.uniform())
+              for beam, lag in ((0, 4.3), (1, -6.6), (3, 29.6))]
+    outside = [Echo(SharpCode(rng), 42, 300, centre + lag, displacement[beam], rng.uniform())
+               for beam, lag in ((0, 32), (1, 33), (3, 32))]
+    edge = Echo(Code(rng, 24), 40, 300, centre + 33.4, displacement[2], rng.uniform())
+    layout = [(inside[0], outside[0]), (inside[1], outside[1]), (edge,), (inside[2], outside[2])]
+
+    windows = []
+    for k in range(2):
+        beams = [noise(rng, 3.0) + sum(echo.ping(k) for echo in echoes) for echoes in layout]
+        windows.append(pack(beams))
+
+    case.configure(True, 700, centre, gain_for(256), 100000, 256)
+    case.send(windows[0])
+    case.send(windows[1])
+    case.wait_disp(4)
+    case.wait_idle()
+    for beam in range(BEAMS):
+        case.read(PEAK + beam)
+        case.read(MAG + beam)
+    case.read(CENTRE_USED)
+    case.read(CENTRE_TRACKED)
+    case.read(PING_COUNT)
+
+    (result,) = case.searches
+    lags = [p.lag for p in result.peaks]
+    if lags[0] not in (4, 5) or lags[1] not in (-7, -6) or lags[2] != 31 or lags[3] not in (29, 30):
+        raise AssertionError(f"lag_window: peaks {lags}")
+    if [p.edge for p in result.peaks] != [False, False, True, False] or any(p.low for p in result.peaks):
+        raise AssertionError("lag_window: only beam 2 may fault, at the +31 edge")
+    expect_close(result, (displacement[0], displacement[1], None, displacement[3]), 0.05, "lag_window")
+
+    # Every beam must have a larger magnitude at +32 or +33 than at its reported peak, so a peak unit that
+    # keeps those lags reports another lag on all four.
+    above = outside_magnitudes(windows[0], windows[1], result.config)
+    for beam, row in ((0, 0), (1, 1), (2, 1), (3, 0)):
+        if above[row][beam] <= max(result.peaks[beam].mag, above[1 - row][beam]):
+            raise AssertionError(f"lag_window: beam {beam} magnitudes {result.peaks[beam].mag} in the window, "
+                                 f"{above[0][beam]} at +32, {above[1][beam]} at +33")
+    case.finish(directory)
+    return case
+
+
 CASES = (case_workload, case_latency, case_stalls, case_core_reset, case_port_reset, case_registers, case_limits,
-         case_tracking, case_broadband)
+         case_tracking, case_broadband, case_lag_window)
 
 
 def build(directory, verbose=True):

@@ -494,7 +494,7 @@ def cases_are_current_and_well_formed():
     built = cases.build(fresh, verbose=False)
     names = sorted(c.name for c in built)
     expect(names == sorted(["workload", "latency", "stalls", "core_reset", "port_reset", "registers", "limits",
-                            "tracking", "broadband"]))
+                            "tracking", "broadband", "lag_window"]))
     for name in names:
         for file in ("samples.hex", "commands.hex", "expect.hex"):
             expect((committed / name / file).exists(), f"{name}/{file} missing, run model/make_cases.py")

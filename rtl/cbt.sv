@@ -1,6 +1,12 @@
 // Rutland-CBT coherent bottom tracker, top level
+
+// The lane count can also be set by define, so that a testbench can build the 4- and 12-lane blocks
+`ifndef CBT_LANES
+`define CBT_LANES 8
+`endif
+
 module cbt #(
-  parameter int LANES = 8
+  parameter int LANES = `CBT_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,10 +2,12 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # ceiling: twice the planned 32,000
+# A bound on growth, twice the planned 32,000 cells, since synthesis settings alone move the count by half.
+# The planned size itself is judged against the specification.
+cells = 64000
 
 [limits]
-ir_drop_pct = 3                    # static drop per rail
+ir_drop_pct = 3                    # static drop per rail, from the TopMetal1 supply pins to every cell and SRAM pin
 
 [routing]
 top_layer = "TopMetal1"            # TopMetal2 belongs to the chip's power distribution
@@ -88,3 +90,9 @@ min = 0
 figure = "ping_margin_cycles"
 value = "512 * (256 / bench_lanes + (bench_lanes - 4) * (bench_lanes - 8) / 48) + 4096 - bench_ping_cycles"
 min = 0
+
+# Outline, fixed at RTL freeze: the 4:1 die that 53% utilisation gives from the synthesised netlist and the
+# eight SRAMs (3,749.76 x 937.44 um = 3.515 mm2), with 0.14% left for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 3520000

@@ -38,6 +38,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches eight chains after synthesis"
 
+# The 4- and 12-lane blocks, each checked against its own search length and ping period
+[[extra_bench]]
+top = "cbt_tb"
+files = ["tb/cbt_tb.sv"]
+defines = ["CBT_LANES=4"]
+plusargs = ["+test=workload"]
+
+# The 12-lane last pass also forms lags +32 and +33, and the lag_window case puts every beam's largest
+# correlation there. Sign-off's mutant check elaborates the design once at the default of 8 lanes, so the
+# mutants still run against 8 lanes here and only coverage sees the 12-lane block.
+[[extra_bench]]
+top = "cbt_tb"
+files = ["tb/cbt_tb.sv"]
+defines = ["CBT_LANES=12"]
+plusargs = ["+test=workload", "+test=lag_window"]
+
 [[fault]]
 patch = "tests/faults/extra_read_stage.patch"
 fails = "bench"
