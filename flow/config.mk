@@ -45,7 +45,7 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 # Timing-driven placement is off because it fails on this platform once scan flops are in the netlist.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_check.tcl
 

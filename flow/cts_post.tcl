@@ -9,6 +9,11 @@ source $::env(CBT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/clock_split.tcl
+split_clock_nets clock_split
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -44,55 +44,9 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_before.rpt
 
 # Clock fanout
-# The tree's root buffers drive up to 16 sinks, against the Liberty fanout limit of 8.
-set split 0
-# Nets and pins are taken as objects: the tree's buffers carry escaped names (clkbuf_4_0_0_u_writer\/data_clk)
-# that a pin name built from the database no longer finds.
-set sta_nets [get_nets *]
-if {[llength $sta_nets] != [llength [$block getNets]]} {
-  error "eco: timing graph has [llength $sta_nets] nets, the database [llength [$block getNets]]"
-}
-foreach sta_net $sta_nets {
-  set net [sta::sta_to_db_net $sta_net]
-  set clock_buffer 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
-      set clock_buffer 1
-    }
-  }
-  if {[$net getSigType] ne "CLOCK" && !$clock_buffer} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  # The sinks, sorted west to east, go in groups of at most eight behind one new buffer each, so that the
-  # root drives only the new buffers and every path gains the same stage.
-  set keyed {}
-  foreach pin $loads {
-    lappend keyed [list [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0] $pin]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set groups [expr {([llength $sorted] + 7) / 8}]
-  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-    set group [lrange $sorted $first [expr {$first + $size - 1}]]
-    # insert_buffer appends a number to the names given; the cell count shows that a buffer went in.
-    set cells [llength [$block getInsts]]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins $group \
-      -buffer_name eco_${round}_clock_split_$split -net_name eco_${round}_clock_split_net_$split
-    if {[llength [$block getInsts]] != $cells + 1} {
-      error "eco: no split buffer on [get_full_name $sta_net]"
-    }
-    incr split
-  }
-  puts "eco: [get_full_name $sta_net] split, [llength $loads] sinks in $groups groups"
-}
-puts "eco: $split clock split buffers"
+# The tree is split after it is built, so this finds nothing unless a repair has moved a sink.
+source [file join [file dirname [info script]] clock_split.tcl]
+split_clock_nets eco_${round}_clock_split
 
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the

@@ -56,6 +56,21 @@ proc clear_front {chain synchronisers} {
   return [linsert [lreplace $chain $index $index] 0 $flop]
 }
 
+# Port buffer beside a scan port, inside the core. The flow buffers its ports before the chains exist,
+# so the scan ports get theirs here.
+proc port_buffer {port} {
+  set block [$port getBlock]
+  set core [$block getCoreArea]
+  lassign [centre [$port getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_port_buffer]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc output_net {flop} {
   set pin [$flop findITerm Q]
   if {[$pin getNet] eq "NULL"} {
@@ -140,7 +155,13 @@ foreach chain $chains {
   if {[$scan_in getNet] eq "NULL"} {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$index\]"]
   }
-  set previous [$scan_in getNet]
+  if {[llength [[$scan_in getNet] getITerms]] != 0} {
+    error "scan_stitch.tcl: scan_in\[$index\] already has loads"
+  }
+  set buffer [port_buffer $scan_in]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set previous [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  [$buffer findITerm X] connect $previous
   foreach flop $chain {
     [$flop findITerm SCD] connect $previous
     set previous [output_net $flop]
@@ -173,11 +194,18 @@ foreach chain $chains {
     set load [[$driver getInst] findITerm A]
     set net [$load getNet]
   }
-  $load disconnect
-  $load connect $previous
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  if {$load eq $scan_out} {
+    set buffer [port_buffer $scan_out]
     odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+  } else {
+    $load disconnect
+    $load connect $previous
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
   }
   incr index
 }
@@ -186,7 +214,11 @@ foreach chain $chains {
 set index 0
 foreach chain $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port_loads [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms]
+  if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan_stitch.tcl: scan_in\[$index\] does not end on one port buffer"
+  }
+  set net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
   set traced {}
   while {true} {
     set next {}
