@@ -5,7 +5,6 @@
 # pins are 11.24 um apart and the flop is wider). Detailed placement then legalises the rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign $::env(MACRO_PLACE_HALO) halo
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set core [$block getCoreArea]
@@ -18,6 +17,19 @@ foreach macro [$block getInsts] {
     continue
   }
   set box [$macro getBBox]
+
+  # The halo is the placement blockage around the bank (macros.tcl).
+  set halo_box NULL
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] && [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
+      set halo_box $area
+    }
+  }
+  if {$halo_box eq "NULL"} {
+    error "sram_dout_place: no halo blockage around [$macro getName]"
+  }
+  set gap [expr {$dbu}]
   foreach pin [$macro getITerms] {
     if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} {
       continue
@@ -40,11 +52,10 @@ foreach macro [$block getInsts] {
 
     lassign [$pin getAvgXY] found pin_x pin_y
     set row [expr {$bit % 2}]
-    set gap [expr {round(($halo + 1.0) * $dbu)}]
     if {$core_centre_y > [$box yMax]} {
-      set y [expr {[$box yMax] + $gap + $row * $row_height}]
+      set y [expr {[$halo_box yMax] + $gap + $row * $row_height}]
     } else {
-      set y [expr {[$box yMin] - $gap - ($row + 1) * $row_height}]
+      set y [expr {[$halo_box yMin] - $gap - ($row + 1) * $row_height}]
     }
     set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
     $flop setLocation $x $y
