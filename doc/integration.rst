@@ -3,98 +3,505 @@ Rutland-CBT integration notes
 ==============================
 
 ``cbt`` is a flat hard block for the long strip between the receiver front end and the navigation processor. Its
-outline is a 4:1 rectangle (about 3,685 x 921 um at the estimated cell area, corrected by the first synthesis) with
-the long edges facing the two neighbours. It uses Metal1 to TopMetal1 over its whole area, and TopMetal2 is free
-for the chip's power distribution. Ports and protocols are specified in *Rutland-CBT interface*.
+long edges face the two neighbours, with the sample input on the north edge and the displacement output, the
+register port and the test ports on the south edge. The block uses Metal1 to TopMetal1 over its whole area and
+leaves TopMetal2 to the chip's power distribution. Ports and protocols are specified in *Rutland-CBT interface*,
+and the design is described in *Rutland-CBT specification*.
+
+Every measured figure below names the run that made it. R2 is the rebuild of the design through routing at
+eb09786. S4 is the sign-off of the second ECO round on R2, with the ECO rounds at 3717303 and sign-off and the
+hand-off views at 22d5e50.
+
+Outline
+=======
+
+The die is 3,749.76 x 937.44 um (4.0000:1, 3.515 mm2) in S4, with the origin at its south-west corner. The
+hand-off LEF obstructs Metal1 to TopMetal1 from x = 10.08 um to x = 3,739.68 um over the full height, so only
+the two 10.08 um strips at the west and east ends are open on those layers. TopMetal2 is open over the whole
+block. The Liberty models carry an area attribute that is smaller than the die, so the outline must be taken
+from the LEF.
 
 Pins
 ====
 
-Signal pins lie only in a 200 um gap at the middle of the north and south edges, on Metal2 and Metal4.
+Every signal pin is a 0.26 x 1.0 um rectangle on Metal2 or Metal4 that touches the die edge, so it is reached
+from outside the outline. The pins sit at the middle of the two long edges, 0.96 um apart, and neighbours
+alternate between the two layers. A pin at an odd position, counted from the west end of its edge, is therefore
+on Metal2 and a pin at an even position on Metal4. The short west and east edges have no pins. The order along
+each edge is set by flow/pins.tcl, which centres both rows of pins on the die's centre line (x = 1,874.88 um).
+
+The table is written by scripts/lef_pin_table.py from the hand-off LEF of S4. x is the centre of a pin from the
+die's west edge. Where a row holds a bus, the bits follow each other at the 0.96 um pitch, from the first x to the
+last.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 12 34 8 18 18
 
    * - Edge
+     - Order
      - Pins
-   * - North
-     - ``clk``, ``rst_n``, ``smp_valid``, ``smp_first``, ``smp_data[63:0]``, ``smp_ready`` (front end)
-   * - South
-     - ``disp_*``, ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]`` (navigation processor and test)
+     - Dir
+     - x (um)
+     - Layer
+   * - north
+     - 1
+     - ``smp_valid``
+     - in
+     - 1,842.24
+     - Metal2
+   * - north
+     - 2
+     - ``smp_first``
+     - in
+     - 1,843.20
+     - Metal4
+   * - north
+     - 3 to 34
+     - ``smp_data[0]`` to ``smp_data[31]``
+     - in
+     - 1,844.16 to 1,873.92
+     - Metal2 first, alternating
+   * - north
+     - 35
+     - ``clk``
+     - in
+     - 1,874.88
+     - Metal2
+   * - north
+     - 36
+     - ``rst_n``
+     - in
+     - 1,875.84
+     - Metal4
+   * - north
+     - 37 to 68
+     - ``smp_data[32]`` to ``smp_data[63]``
+     - in
+     - 1,876.80 to 1,906.56
+     - Metal2 first, alternating
+   * - north
+     - 69
+     - ``smp_ready``
+     - out
+     - 1,907.52
+     - Metal2
+   * - south
+     - 1
+     - ``disp_valid``
+     - out
+     - 1,812.00
+     - Metal2
+   * - south
+     - 2 to 33
+     - ``disp_data[0]`` to ``disp_data[31]``
+     - out
+     - 1,812.96 to 1,842.72
+     - Metal4 first, alternating
+   * - south
+     - 34 to 35
+     - ``disp_beam[0]`` to ``disp_beam[1]``
+     - out
+     - 1,843.68 to 1,844.64
+     - Metal4 first, alternating
+   * - south
+     - 36
+     - ``disp_fault``
+     - out
+     - 1,845.60
+     - Metal4
+   * - south
+     - 37
+     - ``disp_ready``
+     - in
+     - 1,846.56
+     - Metal2
+   * - south
+     - 38 to 45
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - in
+     - 1,847.52 to 1,854.24
+     - Metal4 first, alternating
+   * - south
+     - 46 to 53
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - out
+     - 1,855.20 to 1,861.92
+     - Metal4 first, alternating
+   * - south
+     - 54
+     - ``scan_en``
+     - in
+     - 1,862.88
+     - Metal4
+   * - south
+     - 55
+     - ``test_mode``
+     - in
+     - 1,863.84
+     - Metal2
+   * - south
+     - 56
+     - ``reg_clk``
+     - in
+     - 1,864.80
+     - Metal4
+   * - south
+     - 57
+     - ``reg_rst_n``
+     - in
+     - 1,865.76
+     - Metal2
+   * - south
+     - 58
+     - ``reg_req``
+     - in
+     - 1,866.72
+     - Metal4
+   * - south
+     - 59
+     - ``reg_we``
+     - in
+     - 1,867.68
+     - Metal2
+   * - south
+     - 60 to 67
+     - ``reg_addr[0]`` to ``reg_addr[7]``
+     - in
+     - 1,868.64 to 1,875.36
+     - Metal4 first, alternating
+   * - south
+     - 68 to 99
+     - ``reg_wdata[0]`` to ``reg_wdata[31]``
+     - in
+     - 1,876.32 to 1,906.08
+     - Metal4 first, alternating
+   * - south
+     - 100
+     - ``reg_ack``
+     - out
+     - 1,907.04
+     - Metal4
+   * - south
+     - 101 to 132
+     - ``reg_rdata[0]`` to ``reg_rdata[31]``
+     - out
+     - 1,908.00 to 1,937.76
+     - Metal2 first, alternating
 
-Power
-=====
+Supply
+======
 
-The block has one supply, VDD at 1.2 V nominal with VSS, and ties the SRAMs' array supply to VDD inside. Its
-supply pins are vertical TopMetal1 straps, a VDD and a VSS strap every 75.6 um, running the full height of the
-core. The chip feeds them with horizontal TopMetal2 straps. We assume a VDD and a VSS strap every 100 um, so that
-TopMetal2 crosses every TopMetal1 pin of its net every 100 um, about nine times over the block's height. The chip
-must place TopVia2 at every crossing.
+The block has one supply, VDD at 1.2 V nominal with VSS. The SRAMs' array supply (VDDARRAY!) is tied to VDD
+inside. The supply pins are vertical TopMetal1 straps, 2.2 um wide, with a VDD and a VSS strap every 75.6 um
+across the whole width. Each net also has four short straps over the bank rows. The block has nothing on
+TopMetal2, and sign-off's routing check in S4 found no wire on that layer. The straps below are from the
+hand-off LEF of S4 (x is the left edge of a strap).
 
-The static IR-drop limit is 3% per rail from the chip's supply to the cells. The block's drop and the chip's drop
-add, so the limit is shared out. The block may use 1.5% from its TopMetal1 pins to any cell or SRAM pin, and the
-chip may use 1.5% from its bumps to the block's pins. The block's analysis places its sources only at the assumed
-TopMetal2 crossings. If the chip uses a coarser pitch, the block must be analysed again with that pitch.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
 
-Clocks and resets
-=================
+   * - Net
+     - Straps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 50
+     - 26.78, then every 75.6 to 3,731.18
+     - 11.12 to 926.32
+   * - VSS
+     - 50
+     - 22.58, then every 75.6 to 3,726.98
+     - 11.12 to 926.32, and eight of them 10.71 to 926.73
+   * - VDD
+     - 4
+     - 980.76 and 2,770.56
+     - 11.12 to 212.31 and 725.13 to 926.32
+   * - VSS
+     - 4
+     - 976.20 and 2,766.00
+     - 10.71 to 211.90 and 725.54 to 926.73
+
+The chip feeds the straps from horizontal TopMetal2 straps and must place a TopVia2 at every crossing with a
+strap of the same net. The block's IR analysis assumed a VDD strap every 100 um along y = 50, 150 and so on up
+to 850 um, and a VSS strap every 100 um along y = 100, 200 and so on up to 900 um. It placed one source at every
+crossing of such a line with a TopMetal1 strap of the same net, which gives 458 feed points a net in the
+sign-off configuration of S4. scripts/power_sources.tcl writes these points from the floorplan
+(`make power-sources`). If the chip's TopMetal2 straps are coarser or lie elsewhere, the feed points must be
+written again for them and the drop analysed again.
+
+The static IR drop in S4 was 0.11% on VDD and 0.12% on VSS. The block's limit is 3% per rail from its TopMetal1
+pins to every cell and SRAM pin, as set in *Rutland-CBT specification*, section Power grid. The drop from the
+chip's bumps to these pins falls under the chip's own budget. S4 measured 46.0 mW on the testbench workload at
+the typical corner, 18.0 mW of it in the clock trees.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Pin
+     - Functional mode
+     - Scan shift
+   * - ``clk``
+     - 8.70 ns (115 MHz)
+     - 50 ns (20 MHz)
+   * - ``reg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 50 ns (20 MHz)
+
+``clk`` clocks every unit except the register port, and its tree is balanced from the centre of the strip.
+``reg_clk`` clocks only the register port. The uncertainties and corners of sign-off are given in *Rutland-CBT
+specification*, section Clocks.
+
+The hand-off Liberty models have no latency or insertion delay attribute. Each clock pin carries a
+min_clock_tree_path and a max_clock_tree_path arc instead, the earliest and the latest arrival at a clock sink
+inside the block, from the pin and without an input driver. The values below are from the models of S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Pin
+     - Corner
+     - Earliest sink, rise / fall (ns)
+     - Latest sink, rise / fall (ns)
+   * - ``clk``
+     - slow
+     - 1.066 / 1.031
+     - 2.081 / 2.114
+   * - ``clk``
+     - typ
+     - 0.682 / 0.665
+     - 1.375 / 1.408
+   * - ``clk``
+     - fast
+     - 0.457 / 0.451
+     - 0.973 / 0.988
+   * - ``reg_clk``
+     - slow
+     - 0.355 / 0.370
+     - 0.367 / 0.381
+   * - ``reg_clk``
+     - typ
+     - 0.228 / 0.240
+     - 0.238 / 0.249
+   * - ``reg_clk``
+     - fast
+     - 0.158 / 0.164
+     - 0.167 / 0.173
+
+The early end of ``clk`` matches the SRAM clock tap, which leads the register leaves by design (*Rutland-CBT
+specification*, section SRAM clock tap), and the late end is the latest register leaf. The setup, hold and
+clock-to-output arcs of the models already contain the tree, so the chip delivers its clock to the block's pin
+and times the ports from the models. In sign-off the port budgets of *Rutland-CBT interface*, section Ports,
+count from the mean clock arrival at the block's registers.
+
+Resets
+======
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
    * - Pin
-     - Requirement
-   * - ``clk``
-     - 8.70 ns (115 MHz) in functional mode, 50 ns in scan shift. The block's clock tree starts at the pin, and
-       its insertion delay is reported in the block's Liberty view for the chip to balance against.
-   * - ``reg_clk``
-     - 40 ns (25 MHz), asynchronous to ``clk``, 50 ns in scan shift. It clocks only the register port.
+     - Rule
    * - ``rst_n``
      - Active low, asynchronous to ``clk``. Assertion and release are both synchronised inside, so it must be
        held low for at least four ``clk`` cycles with ``clk`` running. A reset applied while ``clk`` is stopped
        has no effect until the clock runs.
    * - ``reg_rst_n``
-     - Active low, asynchronous. It takes effect at once in both domains and is released inside by one
+     - Active low, asynchronous. It takes effect at once in both clock domains and is released inside by one
        synchroniser per domain. It must be held low for at least one ``reg_clk`` cycle.
 
 Each reset can be applied alone. The core reset leaves the register port working, and the port reset leaves the
-core and both streams running.
+core and both streams running. What each reset does at the ports is given in *Rutland-CBT interface*, section
+Resets. Sign-off bounds the path from each reset pin to its first flops by one ``clk`` period and checks no hold
+on it, so the chip's reset sources need not be synchronous to either clock. With ``test_mode`` high the three
+reset synchronisers are bypassed and the reset pins reach the flops directly.
 
 Scan
 ====
 
-The block has full scan with eight chains, ``scan_in[k]`` to ``scan_out[k]`` for chain k. Chains 0 to 6 are in
-the ``clk`` domain and chain 7 in the ``reg_clk`` domain. ``scan_en`` opens every clock gate and selects the scan
-path, and shift runs at 20 MHz on both clocks. ``test_mode`` must be static. It is high during scan test, where it
-bypasses the three reset synchronisers so that the reset pins control the flops directly, and low in functional
-operation. The SRAMs are not scanned and have no BIST connection, and their contents are lost by a scan test.
+The block has full scan with eight chains, ``scan_in[k]`` to ``scan_out[k]`` for chain k. The lengths are from
+the scan stitch of R2. S4's shift simulation of the final netlist shifted through every chain at these lengths
+without a wrong bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 20 28
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 674
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 674
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 673
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 673
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 673
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 673
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 673
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 74
+
+Shift runs at 20 MHz on both clocks. ``scan_en`` high selects the scan path of every flop and opens every clock
+gate. ``test_mode`` must be static. It is high for the whole of a scan test and low in functional operation.
+Because ``test_mode`` hands the reset pins straight to the flops, ``rst_n`` and ``reg_rst_n`` must be held high
+while the chains shift. Our shift simulation runs both clocks in phase at the shift period. No chain starts or
+ends on a synchroniser stage. The port budgets of the test ports are given in *Rutland-CBT interface*, section
+Ports. The SRAMs are not in the chains, and their contents are undefined after a scan test.
+
+Held inside
+===========
+
+Each SRAM sits in the wrapper ``cbt_sram_512x64``, which ties every macro input that the design does not use.
+Tie cells drive these pins, and none of them reaches a port, so the SRAMs have no BIST access from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - SRAM pin
+     - Held at
+   * - A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN
+     - 0
+   * - A_BIST_ADDR[8:0], A_BIST_DIN[63:0], A_BIST_BM[63:0]
+     - 0
+   * - A_BM[63:0]
+     - all ones, so every write covers the whole word
+   * - A_DLY
+     - 1
+   * - VDDARRAY!
+     - VDD
+
+The SRAM clock pins (A_CLK) are driven by their own tap of the ``clk`` tree, described in *Rutland-CBT
+specification*, section SRAM clock tap.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database:
+`make handoff` writes the views into build/handoff/ from the database of the last ECO round. It depends on
+`make eco` and so rebuilds any stage that is out of date. To write the views from an existing build without a
+rebuild, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. The target first runs
+sign-off's extraction at the three corners. One OpenROAD session per corner then writes that corner's Liberty
+model and copies its SPEF, because with several corners loaded a fast model would take the slow corner's
+clock-to-output. The typical session also writes the netlist and the LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The full layout, including the eight SRAM macros
-   * - LEF
-     - The abstract: outline, signal pins, TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - A timing model of the block at the slow and fast corners, from the routed design with extracted
-       parasitics
-   * - Netlist
-     - The final Verilog netlist with scan chains and clock tree, SRAMs as instances of
-       RM_IHPSG13_1P_512x64_c2_bm_bist
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - The block's constraints for the functional and scan-shift modes, with the port budgets of *Rutland-CBT
-       interface*, section Ports
+   * - cbt.gds
+     - The full layout of the last ECO round, including the eight SRAM macros
+   * - cbt.lef
+     - The abstract with the outline, the signal pins, the TopMetal1 supply pins and the obstructions on Metal1
+       to TopMetal1
+   * - cbt.v
+     - The final netlist with the scan chains and the clock tree, without fill cells. The SRAMs are instances
+       of RM_IHPSG13_1P_512x64_c2_bm_bist.
+   * - cbt_slow.lib, cbt_typ.lib, cbt_fast.lib
+     - The timing model of the block in functional mode at each corner, each written in a session of its own
+       from sign-off's extraction at that corner. The constraints are read without their input driver, so the
+       chip applies its own.
+   * - cbt_slow.spef, cbt_typ.spef, cbt_fast.spef
+     - Sign-off's extraction of the routed block at each corner
+   * - cbt_func.sdc, cbt_shift.sdc
+     - Stand-alone constraints of the block for functional mode and for scan shift, with the port budgets of
+       *Rutland-CBT interface*, section Ports
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), as named by the standard-cell
+libraries. The SRAM's fast view is characterised at -55 C. `make handoff-check` reads the netlist, the SPEF and
+the two constraint files in a fresh OpenSTA session, times both modes and compares the slack with sign-off's.
+
+Run-time kit
+============
+
+Every flow step and every sign-off run reads a run-time copy of the PDK and of the ORFS platform, which
+`make setup` builds with scripts/setup_kit.sh. The installed PDK is read from ``$PDK_ROOT/ihp-sg13g2``
+(/opt/pdk by default) and the platform from ``$FLOW_HOME/platforms/ihp-sg13g2``. The copies, in build/pdk and
+build/platform, are trees of links that leave out every 2048x64 view, because those views are withdrawn. The
+platform's own SRAM Liberty gives A_DOUT a capacitance limit of 6.4e-14 pF where the kit's gives 0.064 pF, so
+the script replaces every SRAM Liberty of the platform with a plain copy of the kit's file.
+
+The script stops with an error in these cases:
+
+- a source or copy folder is not named, the PDK has no libs.ref folder or the platform has no config.mk,
+- a copy would overwrite its own source,
+- the SRAM Liberty folder holds no RM_IHPSG13 Liberty file,
+- an SRAM Liberty to be installed gives no A_DOUT max_capacitance, or one below 0.064 pF,
+- the platform has an SRAM Liberty that the kit does not ship,
+- a 2048x64 view or a broken link is left in either copy after copying.
+
+`make check-setup-refuses` runs the script with the platform's SRAM Liberty as its source and passes only if the
+script refuses it for its A_DOUT max_capacitance of 6.4e-14 pF. CI runs it as part of `make ci-flow`.
+
+Project checks
+==============
+
+Besides the machine's sign-off, the project runs these scripts of its own. `make signoff` runs the first four on
+the final database after sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Target
+     - Script
+     - Check
+   * - ``scan-shift``
+     - scripts/scan_shift_sim.sh
+     - Shifts patterns through every chain of a flow stage's netlist and compares every bit
+   * - ``check-four-state``
+     - scripts/four_state_sim.sh
+     - Four-state simulation (Icarus Verilog) in which no control output may be unknown after reset
+   * - ``measure-targets``
+     - scripts/measure_targets.tcl
+     - Utilisation, outline, clock insertion delay and SRAM clock tap advance of the routed design
+   * - ``sram-hold``
+     - scripts/sram_hold.tcl
+     - SRAM clock-pin slew and input hold slack at slow and fast, with the hold-buffer budget
+   * - ``check-floorplan``
+     - scripts/check_floorplan.tcl
+     - The placed design against the floorplan and scan targets
+   * - ``power-sources``
+     - scripts/power_sources.tcl
+     - The IR-drop feed points at the assumed TopMetal2 crossings
+
+The pin table above and the cell count by unit in *Rutland-CBT specification*, section Planned size, are
+written by scripts/lef_pin_table.py (from cbt.lef) and scripts/synth_unit_table.py (from the flow's
+synth_stat.txt). The project has one level, so it has no flat timing across a hierarchy, and sign-off times the
+block flat.
+
+Open items
+==========
+
+The list follows the closure run.

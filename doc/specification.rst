@@ -7,7 +7,8 @@ consecutive pings of four-beam complex baseband, cross-correlates them over 64 l
 from the last velocity, finds the magnitude peak of each beam and takes the carrier phase there. A within-ping
 broadband estimate then fixes the whole number of carrier cycles, and the block sends one along-beam displacement
 per beam. It is hardened flat as the block ``cbt`` on IHP SG13G2 at 115 MHz, with eight 512x64 single-port SRAMs
-(four per ping buffer) and about 32,000 cells.
+(four per ping buffer). At eight lanes it counts 34,455 cells in the plain sizing count and 45,734 in the flow's
+own synthesis, as given in section Planned size.
 
 What is seen at the ports and registers is specified in *Rutland-CBT interface*.
 
@@ -74,9 +75,9 @@ the peak sums and the broadband sums, and the resolver forms the displacement wo
      - as needed
 
 ``LANES`` is 4, 8 or 12, and 8 is the default. The lanes cover four beams by S = ``LANES``/4 lag slots, and the
-lane with index slot x 4 + beam works on that beam at that slot. The first synthesis counts cells at 8 lanes, and
-the lane count whose cell count lies nearest 32,000 is kept as the default. The CAPABILITY register reports the
-value built, so the testbench and the latency bound follow it.
+lane with index slot x 4 + beam works on that beam at that slot. The default is the lane count whose cell count
+lies nearest the estimate of about 32,000 cells, and the first synthesis confirmed 8 (section Planned size). The
+CAPABILITY register reports the value built, so the testbench and the latency bound follow it.
 
 Echo buffers
 ============
@@ -481,6 +482,128 @@ shift opens them all. The gates are:
 - one on the per-beam result registers, open when a ping's fourth word is accepted,
 - one in each post-processing unit, open while that unit works.
 
+Planned size
+============
+
+The statement of work estimated the block at about 32,000 cells. The first synthesis corrected the planned size,
+and the specification carries the two measured counts at eight lanes in the table below as the planned size. The
+plain count at eight lanes lies nearest the estimate (25,037 cells at four lanes and 44,031 at twelve), so eight
+lanes stay the default. The locked ``cells`` setting of sign-off is a bound on growth, not the size target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 12 28
+
+   * - Count
+     - Run
+     - Cells
+     - Flip-flops
+     - Method
+   * - Sizing count
+     - Sizing run at b970bb0, recorded in *First synthesis and lane count*
+     - 34,455
+     - 4,692
+     - Plain Yosys run on the flattened RTL with the default ABC script. No scan, buffering or clock tree.
+   * - Flow synthesis
+     - Synthesis of rebuild R2 at eb09786
+     - 45,734
+     - 4,796
+     - The flow's own script, with the hierarchy kept. Its flip-flops become scan flops one for one at the
+       floorplan.
+
+The sizing count includes the eight SRAMs as cells without area, and the flow's count leaves them out. The flow's
+synthesis keeps every unit as a module of its own, so its statistics give the count by unit. The table below is
+written from R2's statistics report by scripts/synth_unit_table.py, and its cells are standard cells only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - Buffers
+   * - ``cbt``
+     - 1
+     - 9
+     - 0
+     - 8
+   * - ``cbt_echo_writer``
+     - 1
+     - 322
+     - 234
+     - 2
+   * - ``cbt_bank``
+     - 8
+     - 2,003
+     - 624
+     - 66
+   * - ``cbt_sram_512x64``
+     - 8
+     - 16
+     - 0
+     - 0
+   * - ``cbt_search_seq``
+     - 1
+     - 910
+     - 110
+     - 36
+   * - ``cbt_read_mux``
+     - 1
+     - 1,259
+     - 228
+     - 63
+   * - ``cbt_lane``
+     - 8
+     - 23,296
+     - 1,128
+     - 1,064
+   * - ``cbt_peak``
+     - 1
+     - 6,774
+     - 1,085
+     - 558
+   * - ``cbt_phase``
+     - 1
+     - 2,802
+     - 210
+     - 214
+   * - ``cbt_resolver``
+     - 1
+     - 5,347
+     - 391
+     - 301
+   * - ``cbt_regs``
+     - 1
+     - 2,627
+     - 700
+     - 192
+   * - ``cbt_reg_port``
+     - 1
+     - 323
+     - 75
+     - 20
+   * - ``cbt_sync``, ``cbt_reset_sync``, ``cbt_clock_gate``
+     - as needed
+     - 46
+     - 11
+     - 2
+   * - Total
+     -
+     - 45,734
+     - 4,796
+     - 2,526
+
+The plan gave no estimate by unit, only the total, so the comparison with the estimate is made on the whole
+block. The sizing count lies 2,455 cells (8%) above the estimate and the flow's count 13,734 cells (43%) above
+it. The eight lanes hold half of the flow's count, and the peak unit and the resolver another quarter. With the
+SRAMs left out of both, the flow's count lies 11,287 cells above the sizing count. The buffers of the table,
+which the flow's synthesis inserts and its floorplan stage removes before placement, account for a fifth of that.
+The rest comes from the flow's mapping script on a hierarchy that is not flattened and from the RTL changes
+between b970bb0 and R2, and the flow's count has 104 more flip-flops. The two runs were not compared unit by
+unit.
+
 Floorplan
 =========
 
@@ -527,6 +650,10 @@ width plus their keep-outs, so below an A_cell of about 0.3 mm2 the rows set the
 below 53%. The cells fill the channel to about 29% (0.55 mm2 in 3,665 x 519 um), which leaves room for the read
 buses and the hold buffers.
 
+The flow sizes the die from the synthesised netlist by the same rule. In R2 the cells without the synthesis
+buffers took 0.600 mm2, which gave 52.79% utilisation on a core of whole rows and sites. The outline that
+resulted is given in *Rutland-CBT integration notes*, section Outline.
+
 Placement
 ---------
 
@@ -554,9 +681,9 @@ pins, keep-outs and the grid are placed by script from queries on the design, ne
 Pins
 ----
 
-The north edge has 69 signal pins and the south edge 133. They lie only in the middle gap, on the vertical
-layers Metal2 and Metal4. At four routing tracks a pin (1.92 um) a 200 um gap offers 104 places per layer, 208 in
-all, which holds the south edge with room to spare.
+The north edge has 69 signal pins and the south edge 132, 201 in all. They lie only in the middle gap, on the
+vertical layers Metal2 and Metal4. At four routing tracks a pin (1.92 um) a 200 um gap offers 104 places per
+layer, 208 in all, which holds the south edge with room to spare.
 
 Power grid
 ----------
@@ -569,9 +696,12 @@ supply pins (VDD!, VDDARRAY! and VSS!) and join them, since the macros block Met
 TopMetal1 straps above. Metal5 straps were planned across the channel as well, but there they run parallel to
 the rails, and the grid generator then counts every row between two of them as a channel that it cannot repair,
 so the channel's rails rely on the TopMetal1 via stacks alone. The stacks are 75.6 um apart along each rail, and
-the drop analysis shows whether that is enough. VDDARRAY! is connected to VDD. The static drop must stay below the block's share of the 3%
-limit given in *Rutland-CBT integration notes*, section Power, with the supply fed only where the chip's
-TopMetal2 straps will cross the TopMetal1 pins.
+the drop analysis shows whether that is enough. VDDARRAY! is connected to VDD.
+
+The static IR drop must stay below 3% per rail from the TopMetal1 pins to every cell and SRAM pin. The project
+has one level, so this limit is the block's own and nothing of it is shared out between levels. The analysis
+feeds the supply only where the chip's TopMetal2 straps will cross the TopMetal1 pins, at the pitch given in
+*Rutland-CBT integration notes*, section Supply.
 
 SRAM clock tap
 ==============
