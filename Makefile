@@ -144,6 +144,50 @@ sram-hold:
 	  cat $(REPORTS)/sram_hold_$$corner.txt; \
 	done
 
+# Ten worst setup endpoints at slow and hold endpoints at fast on the final database in func mode, with
+# sign-off's extraction, and the worst SRAM read, SRAM input and register crossing paths
+PATHS_DB ?= $(ECO_RESULTS)/6_final.odb
+PATHS_SPEF_DIR ?= $(BUILD)/signoff/cbt/parasitics
+PATHS_REFUSE ?= $(BUILD)/worst_paths_refuses
+# Rows in each section of the two reports. The crossing section has one row for each direction of the
+# register handshake.
+PATHS_SECTIONS := "slow_setup:Ten worst setup endpoints:10" "slow_setup:Worst SRAM read:1" \
+	"slow_setup:Worst SRAM input:1" "slow_setup:Worst path under each register crossing bound:2" \
+	"fast_hold:Ten worst hold endpoints:10" "fast_hold:Worst SRAM input:1"
+.PHONY: worst-paths worst-paths-refuses
+worst-paths:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/worst_paths_slow_setup.txt $(REPORTS)/worst_paths_fast_hold.txt
+	for run in slow_setup fast_hold; do \
+	  corner=$${run%_*}; \
+	  PATHS_DB=$(PATHS_DB) PATHS_SPEF_DIR=$(PATHS_SPEF_DIR) PATHS_CORNER=$$corner \
+	  PATHS_REPORT=$(REPORTS)/worst_paths_$$run.txt \
+	    $(OPENROAD) -log $(LOGS)/worst_paths_$$corner.log scripts/worst_paths.tcl > /dev/null \
+	    || { tail -3 $(LOGS)/worst_paths_$$corner.log; exit 1; }; \
+	done
+	status=0; \
+	for section in $(PATHS_SECTIONS); do \
+	  report=$(REPORTS)/worst_paths_$${section%%:*}.txt; title=$${section#*:}; title=$${title%:*}; \
+	  rows=$$(awk -v title="$$title" 'index($$0, title) == 1 { on = 1; next } \
+	    on && NF == 0 { exit } on && /^rank  / { header = 1; next } \
+	    on && /^[0-9]+ +-?[0-9]+\.[0-9]+  / { rows++; next } on { bad = 1 } \
+	    END { print (on && header && !bad) ? rows + 0 : -1 }' $$report); \
+	  test "$$rows" -eq $${section##*:} || { echo "worst-paths: '$$title' in $$report has $$rows rows"; status=1; }; \
+	done; \
+	cat $(REPORTS)/worst_paths_slow_setup.txt; echo; cat $(REPORTS)/worst_paths_fast_hold.txt; \
+	exit $$status
+
+# A missing SPEF must stop worst-paths.
+worst-paths-refuses:
+	rm -rf $(PATHS_REFUSE)
+	mkdir -p $(PATHS_REFUSE)/parasitics
+	if $(MAKE) --no-print-directory worst-paths PATHS_SPEF_DIR=$(PATHS_REFUSE)/parasitics \
+	   REPORTS=$(PATHS_REFUSE) LOGS=$(PATHS_REFUSE) > $(PATHS_REFUSE)/refuse.log 2>&1; then \
+	  echo "worst-paths-refuses: a missing SPEF was accepted"; exit 1; \
+	fi
+	grep 'no extraction at slow' $(PATHS_REFUSE)/refuse.log
+	@echo "worst-paths-refuses: refused as expected"
+
 # Checks on the placed design
 check-floorplan:
 	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
