@@ -81,7 +81,7 @@ finish: route
 # The flow's finish stage fills and streams each round's variant; sign-off reads the last one.
 ECO_WORK := $(BUILD)/eco
 ECO_START := base
-ECO_ROUNDS := eco1 eco2
+ECO_ROUNDS := eco1
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cbt/$(lastword $(ECO_ROUNDS))
 eco: route
 	from=$(ECO_START); \
@@ -100,10 +100,10 @@ eco: route
 	done
 
 # Full sign-off and the project's own checks on the finished design. Every check runs; the first failure
-# sets the exit status.
+# sets the exit status. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: eco
 	status=0; \
-	signoff run signoff/cbt.toml -D variant=$(lastword $(ECO_ROUNDS)) || status=1; \
+	signoff run signoff/cbt.toml -D variant=$(lastword $(ECO_ROUNDS)) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	MEASURE_DB=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory measure-targets || status=1; \
