@@ -39,7 +39,8 @@
       "+test=registers",
       "+test=limits",
       "+test=tracking",
-      "+test=broadband"
+      "+test=broadband",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -140,13 +140,13 @@ port, relative to its clock.
    * - ``test_mode``
      - in
      - 1
-     - static
+     - ``clk``
      - south
-     - 20% of the period, low in functional operation
+     - 20% of the period, held for a whole test mode, low in functional operation
    * - ``scan_en``
      - in
      - 1
-     - both
+     - ``clk``
      - south
      - 20% of the period
    * - ``scan_in``
@@ -154,16 +154,17 @@ port, relative to its clock.
      - 8
      - both
      - south
-     - 20% of the period, chain k on bit k
+     - 20% of the period of the chain's clock, chain k on bit k
    * - ``scan_out``
      - out
      - 8
      - both
      - south
-     - 20% of the period, chain k on bit k
+     - 20% of the period of the chain's clock, chain k on bit k
 
-Chains 0 to 6 shift on ``clk`` and chain 7 on ``reg_clk``. In functional operation ``test_mode`` and ``scan_en``
-are low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``reg_clk``. ``scan_en`` and ``test_mode`` are timed from ``clk``
+only, and their paths into the ``reg_clk`` domain are bounded like the register crossings. In functional
+operation ``test_mode`` and ``scan_en`` are low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
 
 Sample stream
 =============
@@ -200,8 +201,10 @@ four words, beams 0, 1, 2 and 3 in that order, and the words of one ping are all
 the next ping is offered.
 
 ``disp_data`` is the along-beam displacement in carrier cycles as a signed Q16.16 number, where one cycle is half
-a wavelength. The integer part is the resolved phase integer and the fraction is the carrier phase at the peak, in
-the range -0.5 to +0.5 of a turn. For example, 0x00074CCD is 7.3000 cycles and 0xFFFD8000 is -2.5 cycles.
+a wavelength. It is the resolved phase integer k plus the carrier phase at the peak, which lies from -0.5 up to
+but not including +0.5 of a turn. The integer bits therefore equal k only when that phase is zero or positive. For
+example, 0x00074CCD is 7.3000 cycles (k = 7, phase 0.3), and 0x0006B333 is 6.7000 cycles, which the block sends
+for k = 7 and a phase of -0.3. 0xFFFD8000 is -2.5 cycles (k = -2, phase -0.5).
 
 ``disp_fault`` is set when the beam's correlation peak lies on the first or last lag of the search (lag -32 or
 +31), or when the peak magnitude is below THRESHOLD. A faulted word still carries the value computed from that
@@ -247,8 +250,9 @@ acknowledge. ``reg_rdata`` keeps its value until the next acknowledge. The maste
 the cycle after ``reg_ack``, and the port takes it once both handshake levels have returned to low.
 
 The access crosses to ``clk`` and back, so its length is not fixed. At the specified clock periods ``reg_ack``
-follows three to four ``reg_clk`` cycles after the edge at which the port takes the request, and one access
-takes about five cycles. The master must wait for ``reg_ack`` and not count cycles.
+rises at the third ``reg_clk`` edge after the edge at which the port takes the request, and the port takes the
+next request six cycles after the previous one, because the acknowledge level must be seen to fall first. A late
+synchroniser resolution adds a cycle to either. The master must wait for ``reg_ack`` and not count cycles.
 
 Register map
 ============
@@ -308,24 +312,24 @@ the same effect as writing it once. Unused bits read as 0 unless noted.
      - RW
      - [9:0] broadband lag in samples, 1 to 512
      - 1
-     - A write of 0 stores 1, above 512 stores 512
+     - Only bits [9:0] of a write are used. 0 stores 1, and 513 to 1,023 store 512
    * - 0x08
      - STATUS
      - RO
      - [0] search busy, [1] post-processing busy, [2] search pending, [3] previous window held, [4] buffer 1
        current
      - 0x00000010
-     -
+     - See below for [1]
    * - 0x09
      - CENTRE_USED
      - RO
-     - Centre of the last search, sign-extended
+     - [11:0] centre taken by the last snapshot, read sign-extended
      - 0
      -
    * - 0x0A
      - CENTRE_TRACKED
      - RO
-     - Tracked centre, sign-extended
+     - [11:0] tracked centre, read sign-extended
      - 0
      -
    * - 0x0B
@@ -339,7 +343,7 @@ the same effect as writing it once. Unused bits read as 0 unless noted.
      - RO
      - [15:0] pings with no beam above threshold
      - 0
-     - Wraps
+     - Wraps, counts before the ping's words are sent
    * - 0x0D
      - PING_COUNT
      - RO
@@ -372,8 +376,20 @@ the same effect as writing it once. Unused bits read as 0 unless noted.
      -
 
 The fine lag in PEAK_b is relative to CENTRE_USED. The result registers PEAK_b, MAG_b, PHASE_b and DISP_b all
-change together with PING_COUNT, just after a ping's fourth word is transferred, so a read always returns one
-complete ping. The arithmetic behind them is given in *Rutland-CBT specification*, section Arithmetic.
+change together with PING_COUNT, in the cycle after a ping's fourth word is transferred, so a single read always
+returns a field of one complete ping. Software that reads several of them and needs them from the same ping reads
+PING_COUNT before and after and repeats the set if it changed. The arithmetic behind them is given in
+*Rutland-CBT specification*, section Arithmetic.
+
+CENTRE_TRACKED and LOST_COUNT do not wait for the words. They change in the resolver's first cycles on a ping,
+around the time its first word is offered, so while ``disp_ready`` holds a ping's words they already show that
+ping and PING_COUNT still shows the one before.
+
+STATUS[1] is the OR of the busy flags of the peak, phase and resolver units. A unit clears its flag at the edge
+at which it starts the next unit, and the next one sets its own flag an edge later, so STATUS reads with bits
+[2:0] all 0 for one cycle at each of these two handoffs in a ping's post-processing. The handoffs are about 140
+``clk`` cycles apart. Software that polls STATUS for idle must therefore see it idle in two reads in a row that
+are less than 140 cycles apart (reads back to back are about 28 cycles apart).
 
 The configuration registers (CONTROL, WINDOW_START, CENTRE, GAIN, THRESHOLD, BB_LAG) take effect through a
 snapshot taken when a search starts. A search starts after the previous ping's fourth word has been transferred
@@ -385,7 +401,8 @@ and its tracking update is done. At the snapshot the search centre is chosen as 
 
 While the snapshot's TRACK bit is set, the ping's tracking update then replaces the tracked centre, unless CENTRE
 has been written since the snapshot or no beam is above threshold. CENTRE itself always reads back what software
-wrote.
+wrote. The snapshot copies every configuration register at one ``clk`` edge, and the tracking update is also a
+single edge. What happens when a register access reaches the core in the same cycle is given in Collisions.
 
 Resets
 ======
@@ -394,14 +411,17 @@ Resets
 synchronised on both edges: the core enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it
 at the third edge after ``rst_n`` rises, give or take one edge for synchroniser resolution. ``rst_n`` must be held
 low for at least four ``clk`` cycles with ``clk`` running. ``reg_rst_n`` takes effect at once in both clock
-domains and is released in each domain by its own synchroniser.
+domains and is released in each domain by its own synchroniser, two edges of that domain's clock after it rises.
+
+The Bench column here and in Collisions names the testbench run (``+test=NAME``) that shows the outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 62 18
 
    * - Event
      - Outcome
+     - Bench
    * - ``rst_n`` alone
      - Both buffers are emptied, and every register, counter and the tracked centre take their reset values.
        ``smp_ready`` and ``disp_valid`` are low from the core reset until it ends, and a displacement word not
@@ -409,63 +429,148 @@ domains and is released in each domain by its own synchroniser.
        The register port keeps running. A request whose access was performed before the core reset completes
        with its data from before the reset, and a write in it is then overwritten by the reset value. A request
        that reaches the core later waits, unacknowledged, and is performed when the core leaves reset.
+     - ``core_reset``, ``collisions``
    * - ``reg_rst_n`` alone
      - ``reg_ack`` and ``reg_rdata`` go to 0 and both sides of the handshake return to idle. A request whose
        access had already been performed in the core keeps its effect, and its acknowledge is discarded. The
        core, its registers and both streams continue unchanged. No request is taken while the port is in reset.
+     - ``port_reset``, ``collisions``
    * - A transfer in the first cycle after the core reset ends
      - ``smp_ready`` rises one cycle after the core reset ends. A word offered from the first cycle is accepted
-       at that point, and a word with ``smp_first`` starts the first window. A register request is performed as
-       in normal operation.
+       at that point and dropped unless it carries ``smp_first``, which starts the first window. A register
+       request that waited during the reset is performed in that first cycle and reads the reset values. A
+       request that arrives later is performed as in normal operation.
+     - Every run (a word without ``smp_first`` is offered as ``rst_n`` rises), ``core_reset``, ``collisions``
    * - A transfer in the first cycle after the port reset ends
-     - The port takes the request as in normal operation. If the core side of the handshake leaves reset later,
-       the request waits for it and is then performed and acknowledged.
+     - A request presented as ``reg_rst_n`` rises waits for the port's synchroniser and is taken at the first
+       edge after it, then performed as in normal operation. It reads the core's registers unchanged. If the
+       core side of the handshake leaves reset later, the request waits for it as well.
+     - Every run (the first access reads CAPABILITY this way), ``port_reset``, ``collisions``
    * - Both resets together
-     - Each domain behaves as when reset alone, and the order in which they are released is free.
+     - Each domain behaves as when reset alone, and the order in which they are released is free. If the port
+       is released first, a request taken then waits for the core as in the row above for ``rst_n``.
+     - Every run (both are pulsed at the start, and ``rst_n`` is released first), ``collisions`` (``reg_rst_n``
+       released first)
 
 Collisions
 ==========
 
 Where two requests can meet on one register, buffer or port, the outcome is as follows.
 
+Register access against the snapshot and the tracking update
+-------------------------------------------------------------
+
+The snapshot is taken at one ``clk`` edge, and so is the tracking update. A register access is performed at one
+edge too, the one at which the core side of the handshake fires. A write there updates the register at that edge,
+and a read returns the value the register held in the cycle before it. If both fall on the same edge, the outcome
+is as follows. Note that a write in the snapshot's own cycle misses that snapshot, while a CENTRE write in the
+update's own cycle beats the update. The event is the snapshot for the first two result columns and the tracking
+update for the last two.
+
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 22 17 27 17 17
+
+   * - Access edge
+     - CENTRE_USED read
+     - CENTRE write against the snapshot
+     - CENTRE_TRACKED read
+     - CENTRE write against the update
+   * - One cycle before the event
+     - Previous centre
+     - Used by this search
+     - Snapshot's centre
+     - Update dropped
+   * - Same edge as the event
+     - Previous centre
+     - Used by the next search
+     - Snapshot's centre
+     - Update dropped
+   * - One cycle after the event
+     - New centre
+     - Used by the next search
+     - Updated centre
+     - Update kept until the next snapshot
+
+In every row the CENTRE value written is used by the next search if not by this one, and a CENTRE write between
+the snapshot and the update always drops the update. The other configuration registers are copied by the same
+edge as CENTRE, so a write to any of them in the snapshot's cycle also applies from the next search, although the
+run below uses CENTRE alone. The ``collisions`` run shows this table. It holds back the last word of a window to move the snapshot, or the update
+that follows some 17,600 cycles later at 8 lanes, one ``clk`` cycle at a time against a register access started
+on a fixed ``reg_clk`` edge, over five offsets. At each offset it makes one ping with a read and one with a write.
+The read and the write reach the core at the same edge, so the run compares the two and does not depend on the
+crossing's own latency.
+
+Other collisions
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
 
    * - Case
      - Outcome
-   * - CENTRE written in the same cycle as the snapshot
-     - The snapshot uses the state from before the write. The write lands after it and counts as written for the
-       next snapshot.
-   * - CENTRE written in the same cycle as the tracking update, or at any time between the snapshot and the
-       update
-     - Software wins. The update is dropped, and the next search uses the written value.
+     - Bench
    * - CENTRE written more than once since the last snapshot
      - The last value written is used.
-   * - Any other configuration register written during a search
+     - ``registers``
+   * - Any configuration register written during a search
      - The register takes the value at once and reads it back, and the value applies from the next search.
+     - ``registers``, ``stalls``
+   * - A configuration register written while the ping before is still held by ``disp_ready``
+     - The search waits for the held words, so the write is in time for its snapshot.
+     - ``stalls``
+   * - A result register or PING_COUNT read while the next ping is post-processed or its words wait
+     - The previous ping is returned. The new ping appears in all of them together after its fourth word.
+     - ``collisions``, ``stalls``
+   * - CENTRE_TRACKED or LOST_COUNT read while a ping's first word waits on ``disp_ready``
+     - The value already includes that ping.
+     - ``collisions``
+   * - STATUS, CENTRE_USED, CENTRE_TRACKED or a counter read at the edge at which it changes
+     - The value from before the change is returned, and a read one edge later returns the new one. Because the
+       port is asynchronous to ``clk``, the order is free from the master's side.
+     - ``collisions``
+   * - STATUS read at a handoff inside the post-processing
+     - Bits [2:0] read 0 although the ping is not finished (see Register map).
+     - Not shown at 8.70 ns. The testbench takes idle only from two reads in a row.
    * - ``reg_rst_n`` asserted during a write
      - The register ends at the old or at the new value. If the master repeats the request after the reset, the
        same write can be performed twice, which is harmless.
+     - ``port_reset``
    * - ``reg_rst_n`` asserted during a read
-     - The read is not acknowledged. A repeated read returns the current value.
+     - The read is not acknowledged, and no acknowledge of it appears after the reset. A repeated read returns
+       the current value.
+     - ``collisions``
    * - ``rst_n`` asserted during a read
      - The read returns the value from before the reset or the reset value, depending on whether the access was
        performed before the core reset or waited until after it.
+     - ``core_reset``
    * - ``rst_n`` asserted during a write
      - The write is acknowledged, and the register ends at its reset value or, if the access waited until after
        the reset, at the written value.
+     - ``core_reset``
    * - A register request during a core reset
-     - It waits, unacknowledged, and is performed when the core leaves reset.
-   * - A read of a result register while a ping is post-processed
-     - The last complete ping is returned. Which ping that is depends on the order, which is free.
+     - It waits, unacknowledged, and is performed in the first cycle after the core leaves reset.
+     - ``core_reset``, ``collisions``
+   * - ``rst_n`` asserted while a displacement word waits on ``disp_ready``
+     - ``disp_valid`` falls with the core reset, the word is lost, and no word of that ping follows.
+     - ``collisions``
    * - ``smp_first`` on the 2,049th word
      - The window of 2,048 words is complete, and the word starts the next window. If the buffers are busy, the
        word waits with ``smp_ready`` low and is accepted when it rises.
+     - ``workload``
    * - ``smp_first`` on the 2,048th word
-     - The running window has only 2,047 words and is dropped. The word starts a new window.
+     - The running window has only 2,047 words and is dropped. The word starts a new window, which is stored as
+       a first ping.
+     - ``collisions``
+   * - ``smp_first`` earlier in a window
+     - As on the 2,048th word.
+     - ``limits``, ``broadband``
    * - A window closes while the previous ping's words are still held by ``disp_ready``
      - The new window is kept, its search waits, and ``smp_ready`` stays low until the held words have been
        transferred and the search has read the buffers.
-   * - STATUS or a counter read while it changes
-     - The value before or after the change is returned. The order is free.
+     - ``stalls``
+   * - A window arrives while a search reads the buffers
+     - ``smp_ready`` is low, so the words wait. The writer and the search never use one buffer in the same
+       cycle.
+     - ``workload``, ``stalls``

@@ -244,6 +244,8 @@ class HeldSession(model.Session):
 
     # These change with the held ping's post-processing while the model still shows the ping before it.
     RACY_WHILE_HELD = {model.STATUS, CENTRE_TRACKED, LOST_COUNT}
+    # The held ping cannot reach its fourth word, so these still show the ping before it.
+    STEADY_WHILE_HELD = {PING_COUNT} | set(range(PEAK, DISP + BEAMS))
 
     def __init__(self, lanes=8):
         super().__init__(lanes)
@@ -280,8 +282,13 @@ class HeldSession(model.Session):
         super().write(address, value)
 
     def read(self, address):
-        if self.core.holding and self.core.in_flight is not None and address in self.RACY_WHILE_HELD:
-            raise model.OrderError(f"read of 0x{address:02x} while the held ping is post-processed")
+        if self.core.holding and self.core.in_flight is not None:
+            if address in self.RACY_WHILE_HELD:
+                raise model.OrderError(f"read of 0x{address:02x} while the held ping is post-processed")
+            if address in self.STEADY_WHILE_HELD:
+                value = self.core.read(address)
+                self._clock(model.ACCESS_CYCLES)
+                return value
         return super().read(address)
 
     def wait_disp(self, total):
@@ -951,8 +958,51 @@ def case_lag_window(directory):
     return case
 
 
+def case_collisions(directory):
+    case = Case("collisions", 111)
+    lag = (2.1, -3.4, 1.6, -0.8)
+    displacement = (-1.45, 0.95, 2.35, -2.70)
+    echoes = standard_echo(case.rng, lag, displacement)
+    windows = [echo_window(case.rng, echoes, k, 4.0) for k in range(6)]
+    case.configure(True, 700, 0, gain_for(256), 100000, 256)
+
+    # smp_first on the 2,048th word drops a window of 2,047, and the next window is a first ping
+    case.send(windows[0])
+    case.send(windows[1])
+    case.send(windows[2][:WINDOW - 1])
+    case.send(windows[3])
+    case.read(DROP_COUNT)
+    case.send(windows[4])
+    case.wait_disp(8)
+    case.read(DROP_COUNT)
+    case.read(PING_COUNT)
+
+    # results read while the next ping's words wait on disp_ready
+    results = (PING_COUNT, PEAK + 0, MAG + 1, PHASE + 2, DISP + 3)
+    case.hold_display()
+    case.send(windows[5])
+    case.idle(40000)
+    before = [case.read(address) for address in results]
+    case.release_display(1000, writer_held=False)
+    case.wait_disp(12)
+    case.wait_idle()
+    after = [case.read(address) for address in results]
+    case.read(DROP_COUNT)
+    case.read(STATUS)
+
+    first, second, third = case.searches
+    if second.config.centre != first.new_centre or case.session.core.drop_count != 1:
+        raise AssertionError("collisions: the dropped window must not break tracking")
+    if any(b == a for b, a in zip(before, after)):
+        raise AssertionError(f"collisions: result registers before {before} and after {after} the held ping")
+    for result in case.searches:
+        expect_close(result, displacement, 0.05, "collisions")
+    case.finish(directory)
+    return case
+
+
 CASES = (case_workload, case_latency, case_stalls, case_core_reset, case_port_reset, case_registers, case_limits,
-         case_tracking, case_broadband, case_lag_window)
+         case_tracking, case_broadband, case_lag_window, case_collisions)
 
 
 def build(directory, verbose=True):

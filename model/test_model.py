@@ -479,6 +479,34 @@ def held_output_defers_search():
     expect(session.finished())
 
 
+@check
+def held_output_keeps_results():
+    rng = np.random.default_rng(17)
+    windows = echo_words(rng, 3)
+    session = cases.HeldSession()
+    configure(session)
+    session.send(samples(windows[0]))
+    session.send(samples(windows[1]))
+    session.wait_disp(4)
+    results = (PING_COUNT, m.PEAK, m.MAG + 1, m.PHASE + 2, m.DISP + 3)
+    before = [session.read(address) for address in results]
+    session.hold()
+    session.send(samples(windows[2]))
+    session.idle(40000)
+    expect([session.read(address) for address in results] == before, "held ping leaves the results alone")
+    for address in (CENTRE_TRACKED, LOST_COUNT, STATUS):
+        try:
+            session.read(address)
+        except OrderError:
+            continue
+        raise AssertionError(f"read of 0x{address:02x} while the held ping is post-processed accepted")
+    session.release()
+    session.wait_disp(8)
+    after = [session.read(address) for address in results]
+    expect(after[0] == 2 and all(a != b for a, b in zip(after[1:], before[1:])), "results move at the release")
+    expect(session.finished())
+
+
 # Generated cases
 
 def read_hex(path):
@@ -494,7 +522,7 @@ def cases_are_current_and_well_formed():
     built = cases.build(fresh, verbose=False)
     names = sorted(c.name for c in built)
     expect(names == sorted(["workload", "latency", "stalls", "core_reset", "port_reset", "registers", "limits",
-                            "tracking", "broadband", "lag_window"]))
+                            "tracking", "broadband", "lag_window", "collisions"]))
     for name in names:
         for file in ("samples.hex", "commands.hex", "expect.hex"):
             expect((committed / name / file).exists(), f"{name}/{file} missing, run model/make_cases.py")

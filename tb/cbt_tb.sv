@@ -11,9 +11,13 @@ module cbt_tb;
   localparam int INITIAL_RESET_CYCLES = 12;
   localparam int LONG_STALL_CYCLES = 30000;
   localparam int PROGRESS_LIMIT = 100000;
-  localparam int RUN_LIMIT = 1000000;
+  localparam int RUN_LIMIT = 2000000;
   localparam int IDLE_POLL_LIMIT = 400000;
   localparam int SWEEP_OFFSETS = 24;
+  localparam int COLLISION_FIRST = -2;
+  localparam int COLLISION_LAST = 2;
+  localparam int COLLISION_OFFSETS = COLLISION_LAST - COLLISION_FIRST + 1;
+  localparam longint REG_HALF_PS = 20000;
   localparam logic [63:0] FILLER_WORD = 64'h5a5a_a5a5_5a5a_a5a5;
 
   // Command opcodes
@@ -38,6 +42,10 @@ module cbt_tb;
   localparam logic [7:0] THRESHOLD = 8'h05;
   localparam logic [7:0] BB_LAG = 8'h06;
   localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] CENTRE_USED = 8'h09;
+  localparam logic [7:0] CENTRE_TRACKED = 8'h0A;
+  localparam logic [7:0] LOST_COUNT = 8'h0C;
+  localparam logic [7:0] PING_COUNT = 8'h0D;
   localparam logic [31:0] GAIN_RESET = 32'h0008_0000;
 
   // DUT ports
@@ -145,6 +153,24 @@ module cbt_tb;
   int lanes = 0;
   int passes = 0;
 
+  // Collision sweeps
+  typedef enum int {CALIBRATE, COPY_READ, COPY_WRITE, TRACK_READ, TRACK_WRITE} probe_t;
+  longint clk_half_ps;
+  int zero_base = 0;
+  int hold_index = -1;
+  int hold_until = 0;
+  int held_accept_cycle = -1;
+  bit display_free = 1'b0;
+  int free_words = 0;
+  int first_word_cycle = 0;
+  int update_lead = 0;
+  logic [31:0] track_delta = '0;
+  logic [31:0] last_used = '0;
+  logic [31:0] next_centre = 32'd1000;
+  bit centre_pending = 1'b0;
+  logic [31:0] pending_centre = '0;
+  int sweep_pings = 0;
+
   function automatic void fail(string reason);
     $display("cycle %0d, command %0d: %s", cycle, command_index, reason);
     $display("BENCH FAIL");
@@ -187,6 +213,15 @@ module cbt_tb;
 
   task automatic take_display();
     int close;
+    if (display_free) begin
+      if (disp_beam !== 2'(free_words % 4))
+        fail($sformatf("displacement word %0d of the sweeps is for beam %0d", free_words, disp_beam));
+      if (free_words % 4 == 0)
+        first_word_cycle = cycle;
+      free_words++;
+      last_progress = cycle;
+      return;
+    end
     if (words_received >= expect_total)
       fail($sformatf("displacement word %0d (%09h) beyond the %0d in expect.hex",
                      words_received, display_word, expect_total));
@@ -283,7 +318,8 @@ module cbt_tb;
         smp_data = FILLER_WORD;
         filler_due = 1'b0;
         filler_offered = 1'b1;
-      end else if (sent < send_limit && !(stalls && $urandom_range(0, 99) < 30)) begin
+      end else if (sent < send_limit && !(sent == hold_index && cycle < hold_until)
+                   && !(stalls && $urandom_range(0, 99) < 30)) begin
         smp_valid = 1'b1;
         smp_first = sample_memory[sent][64];
         smp_data = sample_memory[sent][63:0];
@@ -296,6 +332,8 @@ module cbt_tb;
       if (filler_offered)
         filler_offered = 1'b0;
       else begin
+        if (sent == hold_index)
+          held_accept_cycle = cycle;
         track_window(smp_first);
         sent++;
       end
@@ -435,14 +473,18 @@ module cbt_tb;
       fail($sformatf("CAPABILITY read right after reg_rst_n returned %08h, expected %08h", value, capability));
   endtask
 
+  // Idle must be read twice in a row, because STATUS shows no unit busy for one cycle at each handoff
+  // inside the post-processing (peak to phase, phase to resolver).
   task automatic wait_idle();
     logic [31:0] value;
     int start = cycle;
+    int idle_reads = 0;
     do begin
       read_register(STATUS, value);
+      idle_reads = value[2:0] == 3'b000 ? idle_reads + 1 : 0;
       if (cycle - start > IDLE_POLL_LIMIT)
         fail($sformatf("STATUS still %08h after %0d cycles", value, IDLE_POLL_LIMIT));
-    end while (value[2:0] != 3'b000);
+    end while (idle_reads < 2);
   endtask
 
   // rst_n pulsed at each clk offset during a read, then during a write
@@ -566,6 +608,369 @@ module cbt_tb;
     $display("reg_rst_n during a WINDOW_START write: %0d offsets performed it, %0d dropped it", written, dropped);
     if (written == 0 || dropped == 0)
       fail("the port reset sweep does not straddle the register access");
+  endtask
+
+  // Collision sweeps
+  // Each ping is a window of zeros whose last word is held back to a chosen clk edge, so that the event
+  // under test (the snapshot, or the tracking update) moves one cycle at a time against a register access
+  // started on a fixed reg_clk edge. A read and a write at the same offset reach the core on the same edge,
+  // so comparing the two shows which side wins in the shared cycle, whatever the crossing takes.
+
+  // $realtime is read into a variable first, because inside an expression this simulator (Verilator 5.046)
+  // rounds it to whole nanoseconds.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic timed_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                              input longint request_ps, output logic [31:0] value);
+    bit aborted;
+    while (now_ps() < request_ps)
+      @(negedge reg_clk);
+    if (now_ps() != request_ps)
+      fail($sformatf("timed request due at %0d ps started at %0d ps", request_ps, now_ps()));
+    register_access(write, address, data, value, aborted);
+    if (aborted)
+      fail($sformatf("timed access of 0x%02h cut by reg_rst_n", address));
+  endtask
+
+  task automatic zero_window(input int last_cycle);
+    held_accept_cycle = -1;
+    sent = zero_base;
+    hold_index = zero_base + WINDOW - 1;
+    hold_until = last_cycle;
+    send_limit = zero_base + WINDOW;
+  endtask
+
+  // The snapshot is taken three edges after the edge that accepts a searched window's last word, and the
+  // tracking update two edges after the first displacement word rises. These numbers only centre the sweep
+  // on the event. The checks compare reads with writes and do not depend on them.
+  task automatic sweep_ping(input probe_t probe, input int offset, input logic [31:0] centre, output bit seen);
+    logic [31:0] tracked_before;
+    logic [31:0] expected_used;
+    logic [31:0] value;
+    logic [31:0] used;
+    logic [31:0] tracked_after;
+    longint period_ps = 2 * clk_half_ps;
+    longint request_ps = 0;
+    longint first_ps;
+    int access_edge;
+    int last_edge;
+    int lead;
+    int steps;
+
+    wait_idle();
+    read_register(CENTRE_TRACKED, tracked_before);
+    expected_used = centre_pending ? pending_centre : tracked_before;
+
+    zero_window(RUN_LIMIT);
+    while (sent < hold_index)
+      @(negedge clk);
+    @(negedge reg_clk);
+    if (now_ps() % REG_HALF_PS != longint'(reg_phase_ns * 1000.0) % REG_HALF_PS)
+      fail($sformatf("reg_clk edge at %0d ps, off the expected grid", now_ps()));
+
+    // Planned edges
+    // The access reaches the core at the third clk edge after the reg_clk edge that takes the request, and a
+    // reg_clk edge that meets a clk edge is skipped because its order would be up to the simulator.
+    if (probe == CALIBRATE)
+      last_edge = int'(now_ps() / period_ps) + 4;
+    else begin
+      lead = (probe == COPY_READ || probe == COPY_WRITE) ? 3 : update_lead + 2;
+      for (steps = 2; ; steps++) begin
+        request_ps = now_ps() + 2 * REG_HALF_PS * steps;
+        first_ps = request_ps + REG_HALF_PS;
+        if ((first_ps - clk_half_ps) % period_ps == 0)
+          continue;
+        access_edge = int'((first_ps - clk_half_ps) / period_ps) + 3;
+        last_edge = access_edge + offset - lead;
+        if (last_edge > now_ps() / period_ps + 2)
+          break;
+      end
+    end
+    hold_until = last_edge;
+
+    case (probe)
+      COPY_READ:
+        timed_access(1'b0, CENTRE_USED, '0, request_ps, value);
+      TRACK_READ:
+        timed_access(1'b0, CENTRE_TRACKED, '0, request_ps, value);
+      COPY_WRITE, TRACK_WRITE:
+        timed_access(1'b1, CENTRE, centre, request_ps, value);
+      default:
+        while (held_accept_cycle < 0)
+          @(negedge clk);
+    endcase
+    wait_idle();
+    if (held_accept_cycle != last_edge)
+      fail($sformatf("last word accepted at edge %0d, planned for %0d", held_accept_cycle, last_edge));
+    if (probe == CALIBRATE)
+      update_lead = first_word_cycle - 1 - last_edge;
+    else if (first_word_cycle - 1 - last_edge != update_lead)
+      fail($sformatf("first displacement word %0d edges after the last sample word, %0d in the calibration",
+                     first_word_cycle - 1 - last_edge, update_lead));
+
+    read_register(CENTRE_USED, used);
+    read_register(CENTRE_TRACKED, tracked_after);
+    seen = 1'b0;
+    case (probe)
+      CALIBRATE: begin
+        track_delta = tracked_after - used;
+        if (track_delta == 0)
+          fail("the tracking update of a ping of zeros leaves the centre where it was");
+      end
+
+      COPY_READ: begin
+        if (used === last_used)
+          fail($sformatf("CENTRE_USED stays at %08h over the snapshot", used));
+        if (value === used)
+          seen = 1'b1;
+        else if (value !== last_used)
+          fail($sformatf("CENTRE_USED read at offset %0d returned %08h, expected %08h or %08h", offset, value,
+                         last_used, used));
+      end
+
+      COPY_WRITE: begin
+        if (centre === expected_used)
+          fail("the swept CENTRE value equals the centre the snapshot would take anyway");
+        if (used === centre) begin
+          seen = 1'b1;
+          expected_used = centre;
+        end else if (tracked_after !== used)
+          fail($sformatf("CENTRE_TRACKED %08h after a CENTRE write that missed the snapshot, expected %08h",
+                         tracked_after, used));
+      end
+
+      TRACK_READ: begin
+        if (value === tracked_after)
+          seen = 1'b1;
+        else if (value !== used)
+          fail($sformatf("CENTRE_TRACKED read at offset %0d returned %08h, expected %08h or %08h", offset, value,
+                         used, tracked_after));
+      end
+
+      TRACK_WRITE: begin
+        if (tracked_after === used + track_delta)
+          seen = 1'b1;
+        else if (tracked_after !== used)
+          fail($sformatf("CENTRE_TRACKED %08h after a CENTRE write at offset %0d, expected %08h or %08h",
+                         tracked_after, offset, used, used + track_delta));
+      end
+
+      default: ;
+    endcase
+
+    if (used !== expected_used)
+      fail($sformatf("CENTRE_USED %08h, expected %08h from the writes before the snapshot", used, expected_used));
+    centre_pending = probe == TRACK_WRITE || (probe == COPY_WRITE && !seen);
+    pending_centre = centre;
+    last_used = used;
+    if (!centre_pending && tracked_after !== used + track_delta)
+      fail($sformatf("CENTRE_TRACKED %08h after the ping, expected the update to %08h", tracked_after,
+                     used + track_delta));
+  endtask
+
+  task automatic snapshot_and_update_sweeps();
+    bit copy_read[COLLISION_OFFSETS];
+    bit copy_write[COLLISION_OFFSETS];
+    bit track_read[COLLISION_OFFSETS];
+    bit track_write[COLLISION_OFFSETS];
+    bit seen;
+
+    sweep_ping(CALIBRATE, 0, '0, seen);
+    for (int offset = COLLISION_FIRST; offset <= COLLISION_LAST; offset++) begin
+      sweep_ping(COPY_READ, offset, '0, copy_read[offset - COLLISION_FIRST]);
+      sweep_ping(COPY_WRITE, offset, next_centre, copy_write[offset - COLLISION_FIRST]);
+      next_centre += 8;
+    end
+    for (int offset = COLLISION_FIRST; offset <= COLLISION_LAST; offset++) begin
+      sweep_ping(TRACK_READ, offset, '0, track_read[offset - COLLISION_FIRST]);
+      sweep_ping(TRACK_WRITE, offset, next_centre, track_write[offset - COLLISION_FIRST]);
+      next_centre += 8;
+    end
+    sweep_pings += 1 + 4 * COLLISION_OFFSETS;
+    $display("first displacement word %0d edges after the last sample word, tracking update %0d", update_lead,
+             $signed(track_delta));
+    for (int i = 0; i < COLLISION_OFFSETS; i++)
+      $display("offset %2d: CENTRE_USED read %0s, CENTRE write %0s; CENTRE_TRACKED read %0s, CENTRE write %0s",
+               i + COLLISION_FIRST, copy_read[i] ? "new" : "old", copy_write[i] ? "this search" : "next search",
+               track_read[i] ? "new" : "old", track_write[i] ? "after the update" : "update dropped");
+
+    // A write in the snapshot's own cycle misses it, so the write flips one offset after the read. A write
+    // in the update's own cycle wins, so the write flips at the same offset as the read.
+    for (int i = 1; i < COLLISION_OFFSETS; i++)
+      if (copy_write[i] != !copy_read[i - 1])
+        fail($sformatf("CENTRE write at offset %0d %s the snapshot, while the read one offset earlier was %s",
+                       i + COLLISION_FIRST, copy_write[i] ? "made" : "missed", copy_read[i - 1] ? "new" : "old"));
+    for (int i = 0; i < COLLISION_OFFSETS; i++)
+      if (track_write[i] != track_read[i])
+        fail($sformatf("CENTRE write at offset %0d %s the tracking update, while the read there was %s",
+                       i + COLLISION_FIRST, track_write[i] ? "came after" : "dropped",
+                       track_read[i] ? "new" : "old"));
+    if (copy_read.sum() with (int'(item)) inside {0, COLLISION_OFFSETS}
+        || copy_write.sum() with (int'(item)) inside {0, COLLISION_OFFSETS}
+        || track_read.sum() with (int'(item)) inside {0, COLLISION_OFFSETS})
+      fail("a collision sweep does not straddle its event");
+  endtask
+
+  // disp_ready held over a ping of zeros until its first word has waited for 200 cycles
+  task automatic held_zero_ping();
+    display_hold = 1'b1;
+    hold_valid_cycles = 0;
+    hold_cycles = 0;
+    zero_window(0);
+    while (hold_valid_cycles < 200)
+      @(negedge clk);
+  endtask
+
+  task automatic held_ping_checks();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] lost;
+    logic [31:0] used;
+    int words;
+
+    // The tracked centre moves before the words go, PING_COUNT after
+    wait_idle();
+    read_register(PING_COUNT, count);
+    held_zero_ping();
+    read_register(CENTRE_USED, used);
+    if (used !== pending_centre)
+      fail($sformatf("CENTRE_USED %08h, expected %08h written at the last tracking update", used, pending_centre));
+    read_register(CENTRE_TRACKED, value);
+    if (value !== used + track_delta)
+      fail($sformatf("CENTRE_TRACKED %08h while the words wait, expected %08h", value, used + track_delta));
+    read_register(STATUS, value);
+    if (value[2:0] !== 3'b010)
+      fail($sformatf("STATUS %08h while the words wait, expected post-processing busy alone", value));
+    read_register(PING_COUNT, value);
+    if (value !== count)
+      fail($sformatf("PING_COUNT %08h while the words wait, expected %08h", value, count));
+    display_hold = 1'b0;
+    wait_idle();
+    sweep_pings++;
+    read_register(PING_COUNT, value);
+    if (value !== count + 1)
+      fail($sformatf("PING_COUNT %08h after the held ping, expected %08h", value, count + 1));
+
+    // A lost ping moves LOST_COUNT before its words go, and rst_n drops the word that waits
+    write_register(THRESHOLD, 32'h07FF_FFFF);
+    read_register(LOST_COUNT, lost);
+    held_zero_ping();
+    read_register(LOST_COUNT, value);
+    if (value !== lost + 1)
+      fail($sformatf("LOST_COUNT %08h while the words wait, expected %08h", value, lost + 1));
+    read_register(PING_COUNT, value);
+    if (value !== count + 1)
+      fail($sformatf("PING_COUNT %08h while the lost ping's words wait, expected %08h", value, count + 1));
+    words = free_words;
+    pulse_core_reset(8, 0);
+    display_hold = 1'b0;
+    repeat (200) @(negedge clk);
+    if (free_words != words)
+      fail("a displacement word came out after rst_n cut the waiting ping");
+    if (free_words != 4 * sweep_pings)
+      fail($sformatf("%0d displacement words in the sweeps, expected %0d", free_words, 4 * sweep_pings));
+    read_register(STATUS, value);
+    if (value !== 32'h10)
+      fail($sformatf("STATUS %08h after rst_n cut the waiting ping", value));
+    read_register(PING_COUNT, value);
+    if (value !== 32'h0)
+      fail($sformatf("PING_COUNT %08h after rst_n", value));
+    read_register(LOST_COUNT, value);
+    if (value !== 32'h0)
+      fail($sformatf("LOST_COUNT %08h after rst_n", value));
+  endtask
+
+  // reg_rst_n pulsed at each clk offset during a GAIN read, then WINDOW_START read to catch a stale answer
+  task automatic port_reset_read_sweep();
+    logic [31:0] gain = 32'h00AB_CDEF;
+    logic [31:0] start = 32'h0000_0123;
+    logic [31:0] value;
+    bit aborted;
+    int cut = 0;
+    write_register(GAIN, gain);
+    write_register(WINDOW_START, start);
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      fork
+        begin
+          @(negedge reg_clk);
+          register_access(1'b0, GAIN, '0, value, aborted);
+        end
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(negedge clk);
+          reg_rst_n = 1'b0;
+          repeat (3) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      if (aborted)
+        cut++;
+      else if (value !== gain)
+        fail($sformatf("GAIN read with reg_rst_n at offset %0d returned %08h", offset, value));
+      read_register(WINDOW_START, value);
+      if (value !== start)
+        fail($sformatf("WINDOW_START read after reg_rst_n at offset %0d returned %08h", offset, value));
+      read_register(GAIN, value);
+      if (value !== gain)
+        fail($sformatf("GAIN is %08h after reg_rst_n at offset %0d", value, offset));
+    end
+    $display("reg_rst_n during a GAIN read: %0d offsets cut it, %0d completed it", cut, SWEEP_OFFSETS - cut);
+    if (cut == 0 || cut == SWEEP_OFFSETS)
+      fail("the port reset read sweep does not straddle the acknowledge");
+  endtask
+
+  // Both resets with reg_rst_n released first, so that a read is taken during the core reset
+  task automatic both_resets_check();
+    logic [31:0] value;
+    bit aborted;
+    longint rise_ps;
+    longint release_ps;
+    longint ack_ps;
+    write_register(GAIN, 32'h0012_3456);
+    fork
+      pulse_core_reset(80, 4);
+      begin
+        @(negedge rst_n);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        release_ps = now_ps();
+        register_access(1'b0, GAIN, '0, value, aborted);
+        ack_ps = now_ps();
+      end
+      begin
+        @(posedge rst_n);
+        rise_ps = now_ps();
+      end
+    join
+    if (aborted || release_ps >= rise_ps)
+      fail("reg_rst_n was not released inside the core reset");
+    if (ack_ps <= rise_ps)
+      fail("GAIN read acknowledged while rst_n was still low");
+    if (value !== GAIN_RESET)
+      fail($sformatf("GAIN read that waited for the core reset returned %08h, expected %08h", value, GAIN_RESET));
+    $display("GAIN read taken during the core reset acknowledged %0d ns after rst_n rose",
+             (ack_ps - rise_ps) / 1000);
+  endtask
+
+  task automatic collision_sweeps();
+    zero_base = sample_total;
+    if (zero_base + WINDOW > SAMPLE_DEPTH)
+      fail("no room in the sample memory for the sweep window");
+    for (int i = 0; i < WINDOW; i++)
+      sample_memory[zero_base + i] = {3'b000, i == 0, 64'h0};
+    display_free = 1'b1;
+    write_register(CONTROL, 32'h1);
+    write_register(THRESHOLD, 32'h0);
+
+    snapshot_and_update_sweeps();
+    held_ping_checks();
+    port_reset_read_sweep();
+    both_resets_check();
   endtask
 
   // Case commands
@@ -708,6 +1113,7 @@ module cbt_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = name_hash(test_name);
     reg_phase_ns = 1.0 + (name_hash(test_name) % 3800) / 100.0;
+    clk_half_ps = longint'(period_ns * 500.0);
     stalls = test_name == "stalls";
     $display("test %s, clk %0.2f ns, reg_clk phase %0.2f ns, seed %0d", test_name, period_ns, reg_phase_ns, seed);
     load_case();
@@ -716,7 +1122,7 @@ module cbt_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(reg_phase_ns);
-        forever #20.0 reg_clk = ~reg_clk;
+        forever #(REG_HALF_PS / 1000.0) reg_clk = ~reg_clk;
       end
     join_none
 
@@ -755,6 +1161,8 @@ module cbt_tb;
       core_reset_sweep();
     if (test_name == "port_reset")
       port_reset_sweep();
+    if (test_name == "collisions")
+      collision_sweeps();
 
     report_figures();
     $display("BENCH PASS");

@@ -36,7 +36,7 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-
   $build/sg13g2_slgcp_1.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
 
 # Runs
-tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband"}
+tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions"}
 failed=0
 total_start=$(date +%s.%N)
 for test in $tests; do
