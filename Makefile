@@ -126,9 +126,71 @@ handoff: eco
 	  test -s $(HANDOFF)/cbt_$$corner.lib || { echo "handoff: no Liberty at $$corner"; exit 1; }; \
 	  test -s $(HANDOFF)/cbt_$$corner.spef || { echo "handoff: no SPEF at $$corner"; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory handoff-sdc
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/cbt.gds
 	cp flow/cbt.sdc $(HANDOFF)/cbt.sdc
 	ls -l $(HANDOFF)
+
+# Hand-off constraints and their checks
+# cbt_func.sdc and cbt_shift.sdc hold flow/cbt.sdc with every value resolved on the final database. The check
+# times each mode at slow and fast in a fresh OpenSTA session on the hand-off views alone, against sign-off's
+# worst slack. The model check compares the Liberty models with the routed block at every corner.
+.PHONY: handoff-sdc handoff-check handoff-check-refuses handoff-model-check handoff-model-check-refuses
+HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+SIGNOFF_REPORT ?= $(BUILD)/signoff/cbt/report.json
+HANDOFF_CHECK ?= $(REPORTS)/handoff_check
+HANDOFF_TOLERANCE_PS ?= 5
+
+handoff-sdc:
+	mkdir -p $(LOGS)
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(HANDOFF_DB) \
+	  HANDOFF_SPEF_DIR=$(HANDOFF)/extraction/parasitics \
+	    $(OPENROAD) -log $(LOGS)/handoff_sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -3 $(LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
+	  test -s $(HANDOFF)/cbt_$$mode.sdc || { echo "handoff-sdc: no constraints in $$mode"; exit 1; }; \
+	  tail -1 $(LOGS)/handoff_sdc_$$mode.log; \
+	done
+
+handoff-check:
+	python3 scripts/handoff_check.py --handoff $(HANDOFF) --report $(SIGNOFF_REPORT) --out $(HANDOFF_CHECK) \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --threads $(NUM_CORES)
+
+# A missing SPEF must fail, and so must each mode timed with the other mode's constraints.
+handoff-check-refuses:
+	rm -rf $(HANDOFF_CHECK)/refuses
+	mkdir -p $(HANDOFF_CHECK)/refuses/views
+	ln -s $(abspath $(HANDOFF))/* $(HANDOFF_CHECK)/refuses/views/
+	rm $(HANDOFF_CHECK)/refuses/views/cbt_fast.spef
+	if python3 scripts/handoff_check.py --handoff $(HANDOFF_CHECK)/refuses/views --report $(SIGNOFF_REPORT) \
+	   --out $(HANDOFF_CHECK)/refuses/spef > $(HANDOFF_CHECK)/refuses/spef.log 2>&1; then \
+	  echo "handoff-check-refuses: a missing SPEF was accepted"; exit 1; \
+	fi
+	grep 'FAIL, missing or empty .*/cbt_fast.spef' $(HANDOFF_CHECK)/refuses/spef.log
+	if python3 scripts/handoff_check.py --handoff $(HANDOFF) --report $(SIGNOFF_REPORT) --corners slow \
+	   --sdc func=$(HANDOFF)/cbt_shift.sdc --sdc shift=$(HANDOFF)/cbt_func.sdc --threads $(NUM_CORES) \
+	   --out $(HANDOFF_CHECK)/refuses/sdc > $(HANDOFF_CHECK)/refuses/sdc.log 2>&1; then \
+	  echo "handoff-check-refuses: the other mode's constraints were accepted"; exit 1; \
+	fi
+	grep -E '^(func|shift) +slow .* FAIL$$' $(HANDOFF_CHECK)/refuses/sdc.log
+	test $$(grep -cE '^(func|shift) +slow .* FAIL$$' $(HANDOFF_CHECK)/refuses/sdc.log) -eq 2
+	@echo "handoff-check-refuses: refused as expected"
+
+handoff-model-check:
+	python3 scripts/handoff_model_check.py --handoff $(HANDOFF) --db $(HANDOFF_DB) --out $(HANDOFF_CHECK)/model \
+	  --tolerance-ps $(HANDOFF_TOLERANCE_PS) --threads $(NUM_CORES)
+
+# The slow model offered as the fast one must fail on its clock tree paths.
+handoff-model-check-refuses:
+	rm -rf $(HANDOFF_CHECK)/refuses/model
+	mkdir -p $(HANDOFF_CHECK)/refuses/model
+	if python3 scripts/handoff_model_check.py --handoff $(HANDOFF) --db $(HANDOFF_DB) --corners fast \
+	   --lib fast=$(HANDOFF)/cbt_slow.lib --out $(HANDOFF_CHECK)/refuses/model --threads $(NUM_CORES) \
+	   > $(HANDOFF_CHECK)/refuses/model.log 2>&1; then \
+	  echo "handoff-model-check-refuses: the slow model was accepted as the fast one"; exit 1; \
+	fi
+	grep -E '^fast +clk max clock tree path, rise .* FAIL$$' $(HANDOFF_CHECK)/refuses/model.log
+	@echo "handoff-model-check-refuses: refused as expected"
 
 # SRAM clock-pin slew and input hold at slow and fast on the final database, with sign-off's extraction
 SRAM_DB ?= $(ECO_RESULTS)/6_final.odb

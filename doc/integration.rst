@@ -436,11 +436,137 @@ clock-to-output. The typical session also writes the netlist and the LEF.
      - Sign-off's extraction of the routed block at each corner
    * - cbt_func.sdc, cbt_shift.sdc
      - Stand-alone constraints of the block for functional mode and for scan shift, with the port budgets of
-       *Rutland-CBT interface*, section Ports
+       *Rutland-CBT interface*, section Ports, and every value resolved
+   * - cbt.sdc
+     - A copy of flow/cbt.sdc, which only our flow and sign-off can read
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), as named by the standard-cell
-libraries. The SRAM's fast view is characterised at -55 C. `make handoff-check` reads the netlist, the SPEF and
-the two constraint files in a fresh OpenSTA session, times both modes and compares the slack with sign-off's.
+libraries. The SRAM's fast view is characterised at -55 C.
+
+Constraints
+-----------
+
+flow/cbt.sdc takes its mode from the environment (SIGNOFF_MODE), and its port budgets count from the mean clock
+arrival at the registers, which sign-off's helper measures on the routed block while the file is read. A chip
+team cannot read it, so `make handoff` runs flow/handoff_sdc.tcl once for each mode. The script loads the final
+database with all three corners and their SPEFs, reads flow/cbt.sdc as sign-off does and writes the result with
+write_sdc, in which every period, delay, load and derate is a number. It then puts the reason of each exception
+and case analysis from flow/cbt.sdc above it as a comment, and writes the cell and net derates on lines of their
+own. The script stops if an exception is left without a reason or a port delay without its reference pin.
+
+Each port delay counts from one register clock pin of its clock (``-reference_pin``). The helper takes the
+register nearest the mean arrival at all three corners together, and the file lists that pin's arrival beside
+the mean at each corner. On S4 the two pins lie within 2 ps of the mean. Sign-off picks the pin again in each
+corner's own session, so a port path can differ from sign-off by that offset.
+
+Every input is driven by sg13g2_buf_4, as at sign-off, and timing the flat block needs these drivers. The Liberty
+models are written without them, because write_timing_model would count the clock port's driver into every
+arc. A top that times the block by its models must leave the set_driving_cell lines out and apply its own
+drivers.
+
+Checks of the views
+-------------------
+
+`make handoff-check` times each mode at slow and at fast in a fresh OpenSTA session that reads only cbt.v, that
+corner's SPEF and Liberty (the standard cells and the SRAM, as named in flow/corners.tcl) and the mode's
+constraints. It compares the worst setup and hold slack with sign-off's figures setup_slack_MODE_CORNER_ns and
+hold_slack_MODE_CORNER_ns, and fails on a difference over 5 ps. A missing file or figure, a line of the
+session's output that it does not expect and a loaded net without parasitics also fail. HANDOFF and
+SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report.json. On S4 (slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Sign-off setup
+     - OpenSTA setup
+     - Sign-off hold
+     - OpenSTA hold
+   * - func
+     - slow
+     - 0.034716
+     - 0.034716
+     - 0.122492
+     - 0.122492
+   * - func
+     - fast
+     - 2.887536
+     - 2.889413
+     - 0.051845
+     - 0.051845
+   * - shift
+     - slow
+     - 28.742654
+     - 28.743683
+     - 0.122492
+     - 0.122492
+   * - shift
+     - fast
+     - 30.144435
+     - 30.143562
+     - 0.051845
+     - 0.051845
+
+The setup differences of up to 1.9 ps are the offsets of the reference pins. The worst setup path starts at
+disp_ready in func at fast and at reg_req in shift. `make handoff-check-refuses` passes only if the check fails
+with the fast SPEF missing and again with each mode timed by the other mode's constraints.
+
+`make handoff-model-check` compares each corner's Liberty model with the routed block at that corner, timed with
+the same SPEF in func mode the way write_timing_model times it, without the input driver and without derates.
+The model is timed in OpenSTA inside a wrapper of its own. The check covers the clock tree paths of clk and
+reg_clk, setup and hold of 17 input arcs that cover every port class, and clock to output of 17 outputs,
+including every scan output, at the SDC's load of 20 fF. It fails on a difference over 5 ps and writes its
+table to handoff_check/model/handoff_model_check.txt under the flow's reports. `make
+handoff-model-check-refuses` passes only if the slow model offered as the fast one fails.
+
+On S4 the clock tree paths and every input arc agree to 0.01 ps. The minimum clock tree path of clk is the
+SRAM clock pins, which the tap reaches ahead of the flops (1.066 ns at slow), and the maximum is the latest flop
+(2.081 ns). Behind a port buffer the clock to output agrees within 1.8 ps. The model is fast on the scan outputs,
+whose drivers stand away from their pins, and 17 of 330 figures fail (difference in ps, model less block, rise
+and fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Driven by
+     - slow
+     - typ
+     - fast
+   * - scan_out[0]
+     - flop
+     - -5.7, -5.1
+     - -5.8, -5.1
+     - -5.7, -4.8
+   * - scan_out[5]
+     - repair buffer
+     - -6.8, -5.8
+     - -6.1, -5.2
+     - -5.6, -5.6
+   * - scan_out[6]
+     - flop
+     - -7.4, -6.3
+     - -7.2, -5.7
+     - -6.2, -5.4
+   * - scan_out[1] to [4], [7]
+     - flop
+     - -1.3 to -4.7
+     - -1.0 to -4.6
+     - -1.2 to -4.5
+
+write_timing_model gives an output the delay of its driver at the whole capacitance of the net, with the block's
+own wire counted into the pin capacitance, so the RC delay of that wire between the driver and the pin is left
+out. The gap grows with the wire and with the load. The three outputs that fail are driven from 0.9 to 1.6 mm
+away from their pins, scan_out[7] from 0.15 mm, and scan_out[0] is 18 ps fast at slow with a load of 70 fF.
+The check will keep failing on these outputs until each gets a buffer beside its pin, which signoff/pending
+lists as open for every scan output but scan_out[5].
+
+The models carry no derates, because write_timing_model sets the SDC's derates aside. A top's own derates scale
+the clock tree paths and the clock to output as they scale the block, but the setup and hold arcs are timing
+checks and stay underated. Against the block with 5% derates the model's input arcs are optimistic by up to
+0.27 ns in setup and 0.16 ns in hold at slow (0.11 and 0.07 ns at fast), and on scan_en by up to 0.36 and
+0.18 ns at slow. A top that times the block by its models must allow for this margin on the block's inputs.
 
 Run-time kit
 ============
@@ -495,6 +621,13 @@ the final database after sign-off.
    * - ``power-sources``
      - scripts/power_sources.tcl
      - The IR-drop feed points at the assumed TopMetal2 crossings
+   * - ``handoff-check``
+     - scripts/handoff_check.py
+     - Worst slack of the hand-off views in a fresh OpenSTA session against sign-off's, in both modes at slow and
+       fast
+   * - ``handoff-model-check``
+     - scripts/handoff_model_check.py
+     - The Liberty models against the routed block at every corner
 
 The pin table above and the cell count by unit in *Rutland-CBT specification*, section Planned size, are
 written by scripts/lef_pin_table.py (from cbt.lef) and scripts/synth_unit_table.py (from the flow's
