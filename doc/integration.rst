@@ -637,4 +637,8 @@ block flat.
 Open items
 ==========
 
-The list follows the closure run.
+The block is not signed off yet. The closure run S6 (R3 with one ECO round, at b1b433a) missed setup at the slow
+corner by 0.006 ns on three endpoints in the peak unit and left one buffer output at 301.7 fF against its 300 fF
+limit. A second ECO round will change the final database, so the measured figures in these notes are still S4's
+and will be taken again from the signed-off database, together with the hand-off views. ``STATUS`` bits 2:0 read
+0 for one cycle at each handoff inside post-processing, so software polls twice (*Rutland-CBT interface*).

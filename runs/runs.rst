@@ -121,6 +121,24 @@ Runs
      - 0
      - main and wells rules 0 markers, LVS clean; extra rule sets not run
      - 53,022 placed cells
+   * - R3, closure rebuild through routing (runs/closure.rst)
+     - 9e63ae5, 93336c3
+     - clean checkout, routed; read registers at the SRAM pins, scan port buffers, clock split after the tree
+     - +0.046 placed; -0.04 (flow, global route)
+     - -0.04 at global route
+     - repaired at the tree
+     - 0
+     - router 0
+     - 45,734 synthesised
+   * - E5 and S6, ECO round 1 on R3 and full sign-off (runs/closure.rst)
+     - b1b433a
+     - ECO, finish, GDS, full sign-off with --record, scan shift, four-state, measure-targets, sram-hold
+     - -0.006 (func, slow, extracted; u_peak)
+     - 3 endpoints, -0.010 in all
+     - +0.056 (fast)
+     - 0
+     - main and wells rules 0 markers, LVS clean; extra rule sets not run
+     - 52,788 placed cells
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

@@ -16,63 +16,66 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-The design is **not signed off**. The last full sign-off (run S4, runs/route.rst) ends SIGNOFF FAIL: every
-miss that remains is capacitance and port buffering in the electrical check, listed in signoff/pending, and
-the other failures in that run are the pending rows that had nothing left under them, since removed, and the
-run record, since written by a second run with `--record` (S5) to runs/signoff.csv. RTL freeze is declared at 70ebf96, the last RTL change (the resolver's two-cycle
-product); since then an RTL change needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The closure run S6 (runs/closure.rst) ends SIGNOFF FAIL on two small misses,
+both listed in signoff/pending: setup at the slow corner is -0.006 ns on three peak-unit endpoints, and one
+buffer output (fanout7653/X) drives 301.7 fF against its 300 fF limit at slow. Every other check passed, and
+the project's own scripts passed on the same database. A second ECO round on S6's database is the next step and
+has not been run. RTL freeze stands at 70ebf96; the only RTL change since is the CBT_LANES define (398c461),
+which leaves the 8-lane netlist unchanged.
 
-Run S4 was made in a clean checkout with an empty build folder: `make route` at eb09786, `make eco` at 3717303
-and `make signoff` and `make handoff` at 22d5e50. The flow files that each stage reads are the same at all
-three commits. The ECO script changed after it (49394eb, 025c2fb, 8eb8bb6) and has not been run through routing since.
+S6 was made in a clean checkout with an empty build folder: `make route` at 9e63ae5 and 93336c3 (run R3), then
+`make eco` (one round, E5) and `make signoff SIGNOFF_ARGS=--record` at b1b433a, which wrote runs/signoff.csv.
+The flow files that each stage reads are the same at all three commits and at the landed commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | about 32,000 (locked ceiling 64,000) | 45,734 synthesised; 53,022 placed after the tree, repair, two ECO rounds and 255 antenna diodes | S4, 22d5e50 |
-| lanes | 4 to 12 | 8 | S4 bench, 22d5e50 |
-| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S4 bench, 22d5e50 |
-| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S4 bench, 22d5e50 |
-| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S4 faults, 22d5e50 |
-| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.110 ns, TNS 0 (ideal clocks, placement parasitics) | R2 (runs/route.rst), eb09786 |
-| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | +0.035 ns in func at slow; typical +1.92, fast +2.89; shift met | S4, 22d5e50 |
-| hold | met at every corner | +0.052 ns at fast, +0.104 typical, +0.122 slow, in func and shift | S4, 22d5e50 |
-| register clock | 40 ns, asynchronous | met, crossings by set_max_delay met | S4, 22d5e50 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | slew and fanout met; 16 capacitance pins over at slow (worst 374 fF against 300), A_DOUT[48] at 64.7 fF against 64 at fast; 9 scan ports without a port buffer | S4, 22d5e50 |
-| utilisation | 53% at the floorplan | 52.79% (synthesised cells and macros over the core); 58.78% at the end | S4 measure-targets, 22d5e50 |
-| outline | 4:1 | 4.0000:1 (3,749.76 x 937.44 um) | S4 measure-targets, 22d5e50 |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S4, 22d5e50 |
-| clock tree | balanced from the centre | clk leaves at 1.881 to 2.404 ns (mean 2.148) at slow, extracted | S4 measure-targets, 22d5e50 |
-| SRAM clock advance | about 1.0 ns at slow | 0.82 to 0.85 ns on the mean register leaf, 0.71 to 0.81 ns on each bank's own leaves (1.13 ns at the tree, placement parasitics) | S4 measure-targets, 22d5e50 |
-| SRAM input hold | met at both corners, buffers against the budget | A_ADDR +0.122 ns slow, +0.107 ns fast with 25 hold buffers; budget by the floorplan method 17 at slow, 1 at fast; other inputs need none | S4 sram-hold, 22d5e50 |
-| static IR drop | 3% a rail (block share 1.5%) | 0.11% VDD, 0.12% VSS, fed at the assumed TopMetal2 crossings | S4, 22d5e50 |
-| power | reported | 46.0 mW on the workload at typical (clock 18.0 mW) | S4, 22d5e50 |
-| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S4, 22d5e50 |
-| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches | S4, 22d5e50 |
+| cells | 34,455 sizing count, 45,734 flow synthesis (locked bound 64,000) | 45,734 synthesised; 52,788 placed after the tree, repair, one ECO round and the antenna diodes | S6, b1b433a |
+| lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S6 bench, b1b433a |
+| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S6 bench, b1b433a |
+| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S6 bench, b1b433a |
+| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S6 faults, b1b433a |
+| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | **-0.006 ns** in func at slow (3 endpoints in u_peak); typical +1.901, fast +2.897; shift met | S6, b1b433a |
+| hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S6, b1b433a |
+| register clock | 40 ns, asynchronous | met; crossings by set_max_delay met | S6, b1b433a |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | slew and fanout met; **one pin over**, fanout7653/X 301.7 fF against 300 at slow; every A_DOUT net within 64 fF; every port buffered | S6, b1b433a |
+| utilisation | 53% at the floorplan | 52.79% at the floorplan; 58.74% at the end | S6 measure-targets, b1b433a |
+| outline | 4:1, die area at most 3,520,000 um2 | 4.0000:1, 3,749.76 x 937.44 um (3,515,200 um2) | S6, b1b433a |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S6, b1b433a |
+| clock tree | balanced from the centre | clk leaves at 2.076 to 2.396 ns (mean 2.270) at slow, extracted | S6 measure-targets, b1b433a |
+| SRAM clock advance | about 1.0 ns at slow | 0.981 to 1.055 ns on the mean register leaf | S6 measure-targets, b1b433a |
+| SRAM input hold | met at both corners | A_ADDR +0.247 ns slow, +0.147 ns fast, with no hold buffers | S6 sram-hold, b1b433a |
+| static IR drop | 3% a rail, from the TopMetal1 pins | 0.098% worst rail (1.18 mV), fed at the assumed TopMetal2 crossings | S6, b1b433a |
+| power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S6, b1b433a |
+| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S6, b1b433a |
+| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches | S6, b1b433a |
 
-Closed in S4: lock, design, bench, size, coverage, structure, crossings, placement, antenna, equivalence,
-parasitics, grid, setup and hold slack at every corner in both modes, corners, macros, mutants (seven survivors
-argued below), gate-level simulation, constraints, clocks, exceptions, SDC, power, routing, IR drop, the RTL
-comparison, LVS, DRC (main rules), the goals and the planted fault. The project's own scripts passed on the
-final database in the same `make signoff`: the scan shift through all eight chains (930 shift cycles, 0 wrong
-bits), the four-state simulation, the target measurements and the SRAM hold report. `make handoff` wrote the
-GDS, LEF, netlist, constraints, and Liberty and SPEF at typical, slow and fast.
+Closed in S6: lock, design, bench, size, coverage, mutants, gate-level simulation, structure, crossings,
+placement, antenna, equivalence, grid, parasitics, macros, corners, constraints, clocks, exceptions, SDC, power,
+routing, IR drop, the RTL comparison, LVS, DRC (main rules), the goals (outline included) and the planted fault.
+Hold is met at every corner in both modes. Of S4's electrical misses, the SRAM output load, the scan port
+buffers and the clock fanout are closed at their cause (runs/closure.rst). The project's own scripts passed on
+the final database: scan shift through all eight chains (930 shift cycles, 0 wrong bits), the four-state
+simulation, the target measurements and the SRAM hold report. `make worst-paths` records the ten worst setup
+and hold paths by unit.
 
 Open:
-- Electrical (signoff/pending): the capacitance misses sit on buffers that the second ECO round sized on
-  wire-load models, plus one SRAM output. flow/eco.tcl now estimates such nets from placement and buffers SRAM
-  outputs; tried through repair only. The nine scan ports meet a flop or its output without a port buffer.
-- The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as a release of over
-  10,000 cells does: on this strip their front-end and latch-up sets did not finish in two hours. Run on their
-  own on an earlier GDS of the same floorplan (first ECO round of R1), four of the six sets finished with no
-  marker, and the front-end and latch-up sets were still running when this session closed.
-- Two locked limits read differently from the statement of work (the cell count and the IR-drop share); they
-  stand as pending rows of the project's own.
-- The SRAM clock advance came out at 0.82 to 0.85 ns after routing, under the planned 1.0 ns; the tap's own
-  routed wire is slower than its estimate at the tree. Hold and setup are met with it.
+- Setup at slow, -0.006 ns on three endpoints, and one capacitance pin at 301.7 fF (signoff/pending). The ECO
+  round's repair reached +0.108 ns on its own estimate before its antenna rounds added 120 diodes. A second
+  round has not been run.
+- Release 1.0 has not been made: the hand-off views, `make handoff-check` and `make handoff-model-check` have
+  not been run on S6's database (they were developed and run on S4's, where the stand-alone constraints gave
+  sign-off's slack within 1.9 ps and the Liberty models missed the block by up to 7.4 ps on three scan outputs).
+- The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for
+  a release of over 10,000 cells. They have not been run on R3's GDS. On R1's first ECO round, four of the six
+  sets finished with no marker and the front-end and latch-up sets were still running after about 5 hours.
+- STATUS bits 2:0 read 0 for one cycle at each of the two handoffs inside post-processing (found while the
+  interface was checked against the RTL; *Rutland-CBT interface* tells software to poll twice). This is RTL
+  behaviour under the freeze and has not been changed.
+- The mutant check elaborates the design at 8 lanes only, so the 12-lane bench runs (`lag_window`) cannot
+  catch survivor 28 (`lag <= LAST_LAG` in `cbt_peak`) there, although that run fails on the mutant at 12 lanes
+  when built by hand.
 
-Mutant survivors: seven remain and are argued from the code in runs/mutants.rst. Six change nothing at the ports
-at 8 lanes; the seventh (`start` stuck at 1 in `cbt_reg_port`) shows only to a register master that changes its
-request while waiting for the acknowledge, which the interface forbids, so no compliant test can kill it.
+Mutant survivors: seven remain and are argued from the code in runs/mutants.rst.
 
 ## Tools
 
@@ -94,12 +97,12 @@ calls it.
 
 ## Building
 
-`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two
-ECO rounds, about 4 hours on 8 threads); `make signoff` adds the full sign-off run and the project's own
+`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the ECO
+round, about 3 hours on 8 threads); `make signoff` adds the full sign-off run and the project's own
 checks (scan shift, four-state simulation, target measurements and the SRAM hold report), and `make handoff`
 writes the hand-off views to build/handoff. Both rebuild the ECO rounds first; to judge an existing build
 without that, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. Other targets:
 `check-floorplan`, `scan-shift`, `check-four-state`, `measure-targets`, `sram-hold`, `power-sources`,
-`report-place-timing` and `layout-png`, each with a `-refuses` target that shows it failing on a bad input where
+`report-place-timing`, `worst-paths`, `handoff-check`, `handoff-model-check` and `layout-png`, each with a `-refuses` target that shows it failing on a bad input where
 one exists. The sign-off run needs about 25 minutes, mostly DRC and LVS; `patience = 4` in signoff/cbt.toml
 gives its tools room on this strip.
