@@ -83,7 +83,8 @@ Global routing had no overflow and the flow's own slack was nearly met, so detai
 ECO round on R3 (E5)
 --------------------
 
-`make eco` (one round, eco1, at b1b433a; flow/eco.tcl unchanged since 27d9d9e) ran on R3's routed database with
+`make eco` (one round, eco1, at b1b433a; flow/eco.tcl as changed in 9e63ae5, which moved the clock split into
+clock_split.tcl) ran on R3's routed database with
 sign-off's extraction of it, in 48 minutes on 8 threads. Before the round the extracted setup slack at slow was
 -1.110 ns, with 97 slew, 91 capacitance and 3 fanout misses, much as R2 had. The tree needed no split.
 

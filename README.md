@@ -34,6 +34,7 @@ The flow files that each stage reads are the same at all three commits and at th
 | result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S6 bench, b1b433a |
 | ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S6 bench, b1b433a |
 | read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S6 faults, b1b433a |
+| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.046 ns, TNS 0 (ideal clocks, placement parasitics) | R3 (runs/closure.rst), 93336c3 |
 | core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | **-0.006 ns** in func at slow (3 endpoints in u_peak); typical +1.901, fast +2.897; shift met | S6, b1b433a |
 | hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S6, b1b433a |
 | register clock | 40 ns, asynchronous | met; crossings by set_max_delay met | S6, b1b433a |
