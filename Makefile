@@ -81,7 +81,7 @@ finish: route
 # The flow's finish stage fills and streams each round's variant; sign-off reads the last one.
 ECO_WORK := $(BUILD)/eco
 ECO_START := base
-ECO_ROUNDS := eco1
+ECO_ROUNDS := eco1 eco2
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cbt/$(lastword $(ECO_ROUNDS))
 eco: route
 	from=$(ECO_START); \

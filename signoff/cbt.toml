@@ -6,7 +6,7 @@ patience = 4
 # The last ECO variant holds the routed database after the rounds of flow/eco.tcl;
 # -D variant=base -D stage=5_route reads the flow's own routed database.
 [vars]
-variant = "eco1"
+variant = "eco2"
 stage = "6_final"
 
 # Every run sets PDK_ROOT to the run-time kit copy made by scripts/setup_kit.sh,
