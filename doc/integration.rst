@@ -8,14 +8,15 @@ register port and the test ports on the south edge. The block uses Metal1 to Top
 leaves TopMetal2 to the chip's power distribution. Ports and protocols are specified in *Rutland-CBT interface*,
 and the design is described in *Rutland-CBT specification*.
 
-Every measured figure below names the run that made it. R2 is the rebuild of the design through routing at
-eb09786. S4 is the sign-off of the second ECO round on R2, with the ECO rounds at 3717303 and sign-off and the
-hand-off views at 22d5e50.
+Every measured figure below names the run that made it. S8 is the closure sign-off: one `make signoff` in a
+clean checkout at 2eb3d3a that routed the design (R4) and ran two ECO rounds on it (E8). S9 is release 1.0's
+`signoff run --release` on the same database, and H1 is `make handoff` with its checks after it, which wrote
+the hand-off views. runs/closure.rst records all three.
 
 Outline
 =======
 
-The die is 3,749.76 x 937.44 um (4.0000:1, 3.515 mm2) in S4, with the origin at its south-west corner. The
+The die is 3,749.76 x 937.44 um (4.0000:1, 3.515 mm2) in S8, with the origin at its south-west corner. The
 hand-off LEF obstructs Metal1 to TopMetal1 from x = 10.08 um to x = 3,739.68 um over the full height, so only
 the two 10.08 um strips at the west and east ends are open on those layers. TopMetal2 is open over the whole
 block. The Liberty models carry an area attribute that is smaller than the die, so the outline must be taken
@@ -30,7 +31,7 @@ alternate between the two layers. A pin at an odd position, counted from the wes
 on Metal2 and a pin at an even position on Metal4. The short west and east edges have no pins. The order along
 each edge is set by flow/pins.tcl, which centres both rows of pins on the die's centre line (x = 1,874.88 um).
 
-The table is written by scripts/lef_pin_table.py from the hand-off LEF of S4. x is the centre of a pin from the
+The table is written by scripts/lef_pin_table.py from the hand-off LEF of H1. x is the centre of a pin from the
 die's west edge. Where a row holds a bus, the bits follow each other at the 0.96 um pitch, from the first x to the
 last.
 
@@ -195,8 +196,8 @@ Supply
 The block has one supply, VDD at 1.2 V nominal with VSS. The SRAMs' array supply (VDDARRAY!) is tied to VDD
 inside. The supply pins are vertical TopMetal1 straps, 2.2 um wide, with a VDD and a VSS strap every 75.6 um
 across the whole width. Each net also has four short straps over the bank rows. The block has nothing on
-TopMetal2, and sign-off's routing check in S4 found no wire on that layer. The straps below are from the
-hand-off LEF of S4 (x is the left edge of a strap).
+TopMetal2, and sign-off's routing check in S8 found no wire on that layer. The straps below are from the
+hand-off LEF of H1 (x is the left edge of a strap).
 
 .. list-table::
    :header-rows: 1
@@ -227,14 +228,14 @@ The chip feeds the straps from horizontal TopMetal2 straps and must place a TopV
 strap of the same net. The block's IR analysis assumed a VDD strap every 100 um along y = 50, 150 and so on up
 to 850 um, and a VSS strap every 100 um along y = 100, 200 and so on up to 900 um. It placed one source at every
 crossing of such a line with a TopMetal1 strap of the same net, which gives 458 feed points a net in the
-sign-off configuration of S4. scripts/power_sources.tcl writes these points from the floorplan
+sign-off configuration of S8. scripts/power_sources.tcl writes these points from the floorplan
 (`make power-sources`). If the chip's TopMetal2 straps are coarser or lie elsewhere, the feed points must be
 written again for them and the drop analysed again.
 
-The static IR drop in S4 was 0.11% on VDD and 0.12% on VSS. The block's limit is 3% per rail from its TopMetal1
+The static IR drop in S8 was 0.082% (0.98 mV) on VDD and 0.099% (1.19 mV) on VSS. The block's limit is 3% per rail from its TopMetal1
 pins to every cell and SRAM pin, as set in *Rutland-CBT specification*, section Power grid. The drop from the
-chip's bumps to these pins falls under the chip's own budget. S4 measured 46.0 mW on the testbench workload at
-the typical corner, 18.0 mW of it in the clock trees.
+chip's bumps to these pins falls under the chip's own budget. S8 measured 46.1 mW on the testbench workload at
+the typical corner, 18.1 mW of it in the clock trees.
 
 Clocks
 ======
@@ -259,7 +260,7 @@ specification*, section Clocks.
 
 The hand-off Liberty models have no latency or insertion delay attribute. Each clock pin carries a
 min_clock_tree_path and a max_clock_tree_path arc instead, the earliest and the latest arrival at a clock sink
-inside the block, from the pin and without an input driver. The values below are from the models of S4.
+inside the block, from the pin and without an input driver. The values below are from the models of H1.
 
 .. list-table::
    :header-rows: 1
@@ -271,28 +272,28 @@ inside the block, from the pin and without an input driver. The values below are
      - Latest sink, rise / fall (ns)
    * - ``clk``
      - slow
-     - 1.066 / 1.031
-     - 2.081 / 2.114
+     - 0.984 / 0.963
+     - 2.066 / 2.166
    * - ``clk``
      - typ
-     - 0.682 / 0.665
-     - 1.375 / 1.408
+     - 0.624 / 0.609
+     - 1.378 / 1.465
    * - ``clk``
      - fast
-     - 0.457 / 0.451
-     - 0.973 / 0.988
+     - 0.414 / 0.412
+     - 1.001 / 1.044
    * - ``reg_clk``
      - slow
-     - 0.355 / 0.370
-     - 0.367 / 0.381
+     - 0.359 / 0.373
+     - 0.369 / 0.383
    * - ``reg_clk``
      - typ
-     - 0.228 / 0.240
-     - 0.238 / 0.249
+     - 0.230 / 0.241
+     - 0.242 / 0.254
    * - ``reg_clk``
      - fast
-     - 0.158 / 0.164
-     - 0.167 / 0.173
+     - 0.159 / 0.165
+     - 0.172 / 0.179
 
 The early end of ``clk`` matches the SRAM clock tap, which leads the register leaves by design (*Rutland-CBT
 specification*, section SRAM clock tap), and the late end is the latest register leaf. The setup, hold and
@@ -327,8 +328,8 @@ Scan
 ====
 
 The block has full scan with eight chains, ``scan_in[k]`` to ``scan_out[k]`` for chain k. The lengths are from
-the scan stitch of R2. S4's shift simulation of the final netlist shifted through every chain at these lengths
-without a wrong bit.
+the scan stitch of R4. S8's shift simulation of the final netlist shifted through every chain at these lengths
+(930 shift cycles) without a wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +457,7 @@ own. The script stops if an exception is left without a reason or a port delay w
 
 Each port delay counts from one register clock pin of its clock (``-reference_pin``). The helper takes the
 register nearest the mean arrival at all three corners together, and the file lists that pin's arrival beside
-the mean at each corner. On S4 the two pins lie within 2 ps of the mean. Sign-off picks the pin again in each
+the mean at each corner. On S8 the two pins lie within 2.0 ps of the mean. Sign-off picks the pin again in each
 corner's own session, so a port path can differ from sign-off by that offset.
 
 Every input is driven by sg13g2_buf_4, as at sign-off, and timing the flat block needs these drivers. The Liberty
@@ -472,7 +473,8 @@ corner's SPEF and Liberty (the standard cells and the SRAM, as named in flow/cor
 constraints. It compares the worst setup and hold slack with sign-off's figures setup_slack_MODE_CORNER_ns and
 hold_slack_MODE_CORNER_ns, and fails on a difference over 5 ps. A missing file or figure, a line of the
 session's output that it does not expect and a loaded net without parasitics also fail. HANDOFF and
-SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report.json. On S4 (slack in ns):
+SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report.json. On H1, against S9's
+report (slack in ns):
 
 .. list-table::
    :header-rows: 1
@@ -485,32 +487,33 @@ SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report
      - OpenSTA hold
    * - func
      - slow
-     - 0.034716
-     - 0.034716
-     - 0.122492
-     - 0.122492
+     - 0.102283
+     - 0.102283
+     - 0.178728
+     - 0.178728
    * - func
      - fast
-     - 2.887536
-     - 2.889413
-     - 0.051845
-     - 0.051845
+     - 2.896638
+     - 2.896445
+     - 0.055878
+     - 0.055878
    * - shift
      - slow
-     - 28.742654
-     - 28.743683
-     - 0.122492
-     - 0.122492
+     - 28.653783
+     - 28.653963
+     - 0.178779
+     - 0.178779
    * - shift
      - fast
-     - 30.144435
-     - 30.143562
-     - 0.051845
-     - 0.051845
+     - 30.113725
+     - 30.113392
+     - 0.055878
+     - 0.055878
 
-The setup differences of up to 1.9 ps are the offsets of the reference pins. The worst setup path starts at
-disp_ready in func at fast and at reg_req in shift. `make handoff-check-refuses` passes only if the check fails
-with the fast SPEF missing and again with each mode timed by the other mode's constraints.
+The setup differences of up to 0.33 ps are the offsets of the reference pins: the worst setup path starts at
+the input disp_ready in func at fast and at reg_req in shift. Hold agrees exactly. `make handoff-check-refuses`
+passes only if the check fails with the fast SPEF missing and again with each mode timed by the other mode's
+constraints; on H1 it did.
 
 `make handoff-model-check` compares each corner's Liberty model with the routed block at that corner, timed with
 the same SPEF in func mode the way write_timing_model times it, without the input driver and without derates.
@@ -520,53 +523,19 @@ including every scan output, at the SDC's load of 20 fF. It fails on a differenc
 table to handoff_check/model/handoff_model_check.txt under the flow's reports. `make
 handoff-model-check-refuses` passes only if the slow model offered as the fast one fails.
 
-On S4 the clock tree paths and every input arc agree to 0.01 ps. The minimum clock tree path of clk is the
-SRAM clock pins, which the tap reaches ahead of the flops (1.066 ns at slow), and the maximum is the latest flop
-(2.081 ns). Behind a port buffer the clock to output agrees within 1.8 ps. The model is fast on the scan outputs,
-whose drivers stand away from their pins, and 17 of 330 figures fail (difference in ps, model less block, rise
-and fall):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - Driven by
-     - slow
-     - typ
-     - fast
-   * - scan_out[0]
-     - flop
-     - -5.7, -5.1
-     - -5.8, -5.1
-     - -5.7, -4.8
-   * - scan_out[5]
-     - repair buffer
-     - -6.8, -5.8
-     - -6.1, -5.2
-     - -5.6, -5.6
-   * - scan_out[6]
-     - flop
-     - -7.4, -6.3
-     - -7.2, -5.7
-     - -6.2, -5.4
-   * - scan_out[1] to [4], [7]
-     - flop
-     - -1.3 to -4.7
-     - -1.0 to -4.6
-     - -1.2 to -4.5
-
-write_timing_model gives an output the delay of its driver at the whole capacitance of the net, with the block's
-own wire counted into the pin capacitance, so the RC delay of that wire between the driver and the pin is left
-out. The gap grows with the wire and with the load. The three outputs that fail are driven from 0.9 to 1.6 mm
-away from their pins, scan_out[7] from 0.15 mm, and scan_out[0] is 18 ps fast at slow with a load of 70 fF.
-The check will keep failing on these outputs until each gets a buffer beside its pin, which signoff/pending
-lists as open for every scan output but scan_out[5].
+On H1 all 330 figures agree within 5 ps: the clock tree paths and every input arc to 0.01 ps, and the clock
+to output to 1.97 ps at most (disp_valid at slow). The minimum clock tree path of clk is the SRAM clock pins,
+which the tap reaches ahead of the flops (0.984 ns at slow), and the maximum is the latest flop (2.166 ns).
+write_timing_model gives an output the delay of its driver at the whole capacitance of the net, so the RC delay
+of the wire between the driver and the pin is left out. On S4's database this made the models up to 7.4 ps fast
+on three scan outputs driven from 0.9 to 1.6 mm away. Since R3, scan_stitch.tcl puts a buffer beside every scan
+port, and on H1 every scan output agrees within 0.66 ps.
 
 The models carry no derates, because write_timing_model sets the SDC's derates aside. A top's own derates scale
 the clock tree paths and the clock to output as they scale the block, but the setup and hold arcs are timing
-checks and stay underated. Against the block with 5% derates the model's input arcs are optimistic by up to
-0.27 ns in setup and 0.16 ns in hold at slow (0.11 and 0.07 ns at fast), and on scan_en by up to 0.36 and
-0.18 ns at slow. A top that times the block by its models must allow for this margin on the block's inputs.
+checks and stay underated. On H1, against the block with 5% derates, the model's input arcs are optimistic
+by up to 0.28 ns in setup and 0.17 ns in hold at slow (0.11 and 0.07 ns at fast), and on scan_en by up to 0.28
+and 0.22 ns at slow. A top that times the block by its models must allow for this margin on the block's inputs.
 
 Run-time kit
 ============
@@ -637,8 +606,11 @@ block flat.
 Open items
 ==========
 
-The block is not signed off yet. The closure run S6 (R3 with one ECO round, at b1b433a) missed setup at the slow
-corner by 0.006 ns on three endpoints in the peak unit and left one buffer output at 301.7 fF against its 300 fF
-limit. A second ECO round will change the final database, so the measured figures in these notes are still S4's
-and will be taken again from the signed-off database, together with the hand-off views. ``STATUS`` bits 2:0 read
-0 for one cycle at each handoff inside post-processing, so software polls twice (*Rutland-CBT interface*).
+None in the sign-off: S8 and the release run S9 passed with nothing pending. What the chip team must still
+provide or accept:
+
+- The DRC deck's extra rule sets were left out of sign-off, as the command does for a release of over 10,000
+  cells; runs/closure.rst says how far a separate run of them got.
+- ``STATUS`` bits 2:0 read 0 for one cycle at each handoff inside post-processing, so software polls twice
+  (*Rutland-CBT interface*).
+- A top that times the block by its Liberty models must allow for the derate margin above on the inputs.

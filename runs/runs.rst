@@ -139,6 +139,33 @@ Runs
      - 0
      - main and wells rules 0 markers, LVS clean; extra rule sets not run
      - 52,788 placed cells
+   * - E7 and S7, ECO round 2 on E5 and its full sign-off (runs/closure.rst)
+     - e1c8cb4 (ECO), 2eb3d3a (sign-off)
+     - ECO, finish, GDS, full sign-off with --record (not landed), the project's scripts, hand-off views and checks, worst-paths
+     - +0.102 (func, slow, extracted; read mux to lane)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - main and wells rules 0 markers, LVS clean; extra rule sets started separately
+     - 52,811 placed cells
+   * - R4, E8 and S8, clean closure run: `make signoff SIGNOFF_ARGS=--record` (runs/closure.rst)
+     - 2eb3d3a
+     - clean checkout to GDS, two ECO rounds, full sign-off with --record, scan shift, four-state, measure-targets, sram-hold: SIGNOFF PASS
+     - +0.102 (func, slow, extracted; read mux to lane)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - main and wells rules 0 markers, LVS clean; extra rule sets left out
+     - 52,811 placed cells
+   * - S9 and H1, release 1.0: `signoff run --release`, `make handoff` and its checks (runs/closure.rst)
+     - 0a1f763 (tag v1.0)
+     - --release: SIGNOFF PASS, 31 checks; hand-off views, handoff-check and handoff-model-check pass, both refusal targets refuse
+     - as S8
+     - as S8
+     - as S8
+     - 0
+     - as S8
+     - as S8
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

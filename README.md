@@ -16,67 +16,93 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-The design is **not signed off**. The closure run S6 (runs/closure.rst) ends SIGNOFF FAIL on two small misses,
-both listed in signoff/pending: setup at the slow corner is -0.006 ns on three peak-unit endpoints, and one
-buffer output (fanout7653/X) drives 301.7 fF against its 300 fF limit at slow. Every other check passed, and
-the project's own scripts passed on the same database. A second ECO round on S6's database is the next step and
-has not been run. RTL freeze stands at 70ebf96; the only RTL change since is the CBT_LANES define (398c461),
-which leaves the 8-lane netlist unchanged.
-
-S6 was made in a clean checkout with an empty build folder: `make route` at 9e63ae5 and 93336c3 (run R3), then
-`make eco` (one round, E5) and `make signoff SIGNOFF_ARGS=--record` at b1b433a, which wrote runs/signoff.csv.
-The flow files that each stage reads are the same at all three commits and at the landed commit.
+The design is **signed off**. The closure run S8, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
+with an empty build folder at 2eb3d3a, ended `SIGNOFF PASS cbt: 30 passed; not applicable: frozen, rebuilt, levels, record`, and the project's own scripts
+passed on the same database. Release 1.0 (below) repeated the sign-off with the release bars. signoff/pending
+is empty. RTL freeze stands at 70ebf96; the only RTL change since is the CBT_LANES define (398c461), which leaves
+the 8-lane netlist unchanged. The figures below are S8's, at 2eb3d3a, unless a row says otherwise
+(runs/closure.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | 34,455 sizing count, 45,734 flow synthesis (locked bound 64,000) | 45,734 synthesised; 52,788 placed after the tree, repair, one ECO round and the antenna diodes | S6, b1b433a |
-| lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S6 bench, b1b433a |
-| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S6 bench, b1b433a |
-| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S6 bench, b1b433a |
-| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S6 faults, b1b433a |
-| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.046 ns, TNS 0 (ideal clocks, placement parasitics) | R3 (runs/closure.rst), 93336c3 |
-| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | **-0.006 ns** in func at slow (3 endpoints in u_peak); typical +1.901, fast +2.897; shift met | S6, b1b433a |
-| hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S6, b1b433a |
-| register clock | 40 ns, asynchronous | met; crossings by set_max_delay met | S6, b1b433a |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | slew and fanout met; **one pin over**, fanout7653/X 301.7 fF against 300 at slow; every A_DOUT net within 64 fF; every port buffered | S6, b1b433a |
-| utilisation | 53% at the floorplan | 52.79% at the floorplan; 58.74% at the end | S6 measure-targets, b1b433a |
-| outline | 4:1, die area at most 3,520,000 um2 | 4.0000:1, 3,749.76 x 937.44 um (3,515,200 um2) | S6, b1b433a |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S6, b1b433a |
-| clock tree | balanced from the centre | clk leaves at 2.076 to 2.396 ns (mean 2.270) at slow, extracted | S6 measure-targets, b1b433a |
-| SRAM clock advance | about 1.0 ns at slow | 0.981 to 1.055 ns on the mean register leaf | S6 measure-targets, b1b433a |
-| SRAM input hold | met at both corners | A_ADDR +0.247 ns slow, +0.147 ns fast, with no hold buffers | S6 sram-hold, b1b433a |
-| static IR drop | 3% a rail, from the TopMetal1 pins | 0.098% worst rail (1.18 mV), fed at the assumed TopMetal2 crossings | S6, b1b433a |
-| power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S6, b1b433a |
-| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S6, b1b433a |
-| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches | S6, b1b433a |
+| cells | 34,455 sizing count, 45,734 flow synthesis (locked bound 64,000) | 45,734 synthesised; 52,811 placed after the tree, repair, two ECO rounds and the antenna diodes | S8, 2eb3d3a |
+| lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S8 bench, 2eb3d3a |
+| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S8 bench, 2eb3d3a |
+| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S8 bench, 2eb3d3a |
+| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S8 faults, 2eb3d3a |
+| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.046 ns, TNS 0 (ideal clocks, placement parasitics); R4's placed database is byte for byte R3's | R3, 93336c3 |
+| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | +0.102 ns in func at slow (read mux to a lane); typical +1.920, fast +2.897; shift +28.654 at slow | S8, 2eb3d3a |
+| hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S8, 2eb3d3a |
+| register clock | 40 ns, asynchronous | met; crossings by set_max_delay met, +0.231 ns under the 8.70 ns bound | S8; worst-paths after S8, 2eb3d3a |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner; worst 287.8 fF against 300 at slow; every A_DOUT net within 64 fF; every port buffered | S8, 2eb3d3a |
+| utilisation | 53% at the floorplan | 52.79% at the floorplan; 58.75% at the end | S8 measure-targets, 2eb3d3a |
+| outline | 4:1, die area at most 3,520,000 um2 | 4.0000:1, 3,749.76 x 937.44 um (3,515,200 um2) | S8, 2eb3d3a |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S8, 2eb3d3a |
+| clock tree | balanced from the centre | clk leaves at 2.078 to 2.396 ns (mean 2.270) at slow, extracted | S8 measure-targets, 2eb3d3a |
+| SRAM clock advance | about 1.0 ns at slow | 0.981 to 1.055 ns on the mean register leaf | S8 measure-targets, 2eb3d3a |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast, with no hold buffers | S8 sram-hold, 2eb3d3a |
+| static IR drop | 3% a rail, from the TopMetal1 pins | 0.099% worst rail (VSS, 1.19 mV), fed at the assumed TopMetal2 crossings | S8, 2eb3d3a |
+| power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S8, 2eb3d3a |
+| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S8, 2eb3d3a |
+| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches by the design's own bench | S8, 2eb3d3a |
+| hand-off constraints | stand-alone, sign-off's slack within a few ps | within 0.33 ps in func and shift at slow and fast | H1 handoff-check, 0a1f763 |
+| hand-off Liberty models | agree with the block within a few ps | 330 of 330 figures within 5 ps, worst 1.97 ps | H1 handoff-model-check, 0a1f763 |
 
-Closed in S6: lock, design, bench, size, coverage, mutants, gate-level simulation, structure, crossings,
-placement, antenna, equivalence, grid, parasitics, macros, corners, constraints, clocks, exceptions, SDC, power,
-routing, IR drop, the RTL comparison, LVS, DRC (main rules), the goals (outline included) and the planted fault.
-Hold is met at every corner in both modes. Of S4's electrical misses, the SRAM output load, the scan port
-buffers and the clock fanout are closed at their cause (runs/closure.rst). The project's own scripts passed on
-the final database: scan shift through all eight chains (930 shift cycles, 0 wrong bits), the four-state
-simulation, the target measurements and the SRAM hold report. `make worst-paths` records the ten worst setup
-and hold paths by unit.
+Closed in S8: every check of the command (lock, design, bench, size, coverage, mutants, gate-level simulation,
+structure, crossings, placement, antenna, equivalence, grid, parasitics, macros, corners, constraints, clocks,
+exceptions, SDC, power, routing, IR drop, the RTL comparison, LVS, DRC main rules, slack, electrical, the goals
+and the planted fault). The four electrical classes that S4 left are closed at their cause, and S6's two last
+misses (setup -0.006 ns, one pin at 301.7 fF) by the second ECO round (runs/closure.rst). The project's own
+scripts passed on the final database: scan shift through all eight chains (930 shift cycles, 0 wrong bits),
+the four-state simulation, the target measurements and the SRAM hold report.
 
 Open:
-- Setup at slow, -0.006 ns on three endpoints, and one capacitance pin at 301.7 fF (signoff/pending). The ECO
-  round's repair reached +0.108 ns on its own estimate before its antenna rounds added 120 diodes. A second
-  round has not been run.
-- Release 1.0 has not been made: the hand-off views, `make handoff-check` and `make handoff-model-check` have
-  not been run on S6's database (they were developed and run on S4's, where the stand-alone constraints gave
-  sign-off's slack within 1.9 ps and the Liberty models missed the block by up to 7.4 ps on three scan outputs).
 - The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for
-  a release of over 10,000 cells. They have not been run on R3's GDS. On R1's first ECO round, four of the six
-  sets finished with no marker and the front-end and latch-up sets were still running after about 5 hours.
+  a release of over 10,000 cells. A separate run of the full deck with them on E7's GDS (the
+  second-round database of S7, whose logs and figures equal S8's) started at 14:27 on one core; its maximal
+  deck had written no result by 17:15, when it was still running, and it was stopped at this landing.
 - STATUS bits 2:0 read 0 for one cycle at each of the two handoffs inside post-processing (found while the
   interface was checked against the RTL; *Rutland-CBT interface* tells software to poll twice). This is RTL
   behaviour under the freeze and has not been changed.
 - The mutant check elaborates the design at 8 lanes only, so the 12-lane bench runs (`lag_window`) cannot
   catch survivor 28 (`lag <= LAST_LAG` in `cbt_peak`) there, although that run fails on the mutant at 12 lanes
   when built by hand.
+- Not mended in the project's own scripts: scripts/sram_hold.tcl walks the SRAM pins twice and reads the SPEF
+  after the constraints, so the reference registers of its port budgets are chosen without parasitics (its
+  SRAM figures equal sign-off's); flow/eco.tcl finds the SRAM outputs over their limit by parsing report text.
 
 Mutant survivors: seven remain and are argued from the code in runs/mutants.rst.
+
+## Release 1.0
+
+Release 1.0 is commit 0a1f763, tagged `v1.0`. It holds 2eb3d3a's files and the figures that S8 recorded in
+runs/signoff.csv. Later commits change only the README and the records in doc/ and runs/.
+
+What was run, in one clean checkout with an empty build folder (runs/closure.rst):
+1. `make signoff SIGNOFF_ARGS=--record` at 2eb3d3a (S8): setup, synthesis, floorplan, placement, clock tree
+   and routing (R4), two ECO rounds (E8), the full sign-off, scan shift, the four-state simulation, the target
+   measurements and the SRAM hold report. It took 3 h 26 min on 8 threads.
+2. `signoff run signoff/cbt.toml --release` at 0a1f763 (S9): `SIGNOFF PASS cbt: 31 passed; not applicable: frozen, rebuilt, levels`.
+3. `make handoff`, `make handoff-check`, `make handoff-check-refuses`, `make handoff-model-check` and
+   `make handoff-model-check-refuses` (H1), all passing. The stand-alone constraints gave sign-off's worst slack within 0.33 ps in both
+   modes at slow and fast, and the Liberty models agreed with the block in 330 of 330 figures within 5 ps.
+
+Left out: the DRC deck's extra rule sets, which the command leaves out of a release of over 10,000 cells
+because on this strip they run for hours on one core. A separate run of them on an identical build (E7) had not finished when this release
+landed (runs/closure.rst).
+
+Where the delivered items are:
+
+| item | where |
+|---|---|
+| GDS | build/handoff/cbt.gds, written by `make handoff` (never committed) |
+| LEF, final netlist | build/handoff/cbt.lef, build/handoff/cbt.v |
+| SPEF and Liberty model at slow, typical and fast | build/handoff/cbt_{slow,typ,fast}.spef and .lib |
+| constraints by mode | build/handoff/cbt_func.sdc and cbt_shift.sdc (stand-alone); flow/cbt.sdc (the flow's) |
+| setup script | scripts/setup_kit.sh (`make setup`), which drops every 2048x64 view from the run-time kit copy |
+| flow library | flow/ (Tcl) and the Makefile |
+| run records | runs/ (runs.rst, closure.rst, excerpts in runs/closure/, signoff.csv) |
+| integration notes, interface, specification | doc/integration.rst, doc/interface.rst, doc/specification.rst |
 
 ## Tools
 
@@ -98,8 +124,8 @@ calls it.
 
 ## Building
 
-`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the ECO
-round, about 3 hours on 8 threads); `make signoff` adds the full sign-off run and the project's own
+`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two ECO
+rounds, 3 h 0 min on 8 threads); `make signoff` adds the full sign-off run and the project's own
 checks (scan shift, four-state simulation, target measurements and the SRAM hold report), and `make handoff`
 writes the hand-off views to build/handoff. Both rebuild the ECO rounds first; to judge an existing build
 without that, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. Other targets:
