@@ -201,9 +201,11 @@ SRAM hold report.
 
 The stages took 1 h 36 min to routing (synthesis to the end of detailed routing, 12:37 to 14:12), 44 and
 40 minutes for the two ECO rounds and 26 minutes for sign-off and the project's scripts: 3 h 26 min in all.
-R4 reproduced R3: synthesis, floorplan and placement databases are byte for byte R3's, and the logs of the clock
-tree, global route, detailed route and both ECO rounds equal R3's, E5's and E7's line for line apart from times
-and paths. The GDS files differ in their bytes from E7's and were not compared shape by shape. S8's figures
+R4 reproduced R3: every result file of the flow's stages is byte for byte R3's (synthesis, floorplan, placement,
+clock tree, the routing guides and the routed database), except the global-route checkpoint 5_1_grt.odb. The
+final databases, netlists and DEF of both ECO rounds are byte for byte E5's and E7's, and the logs of detailed
+routing and both rounds equal theirs line for line apart from times and paths. The GDS files differ in their
+bytes from E7's and were not compared shape by shape. S8's figures
 equal S7's in every entry but the RTL simulation time. Lines from the run (runs/closure/signoff_S8.txt holds
 all of them):
 
@@ -352,7 +354,7 @@ What was not run
 ----------------
 
 The DRC deck's extra rule sets are not part of S8 or S9. The full deck with them (a scratch copy of
-signoff/cbt.toml with `extra_rules = true`, `--only drc -j 1`) ran on E7's GDS, not on S8's: the two come
-from identical flow logs and give identical sign-off figures, but their GDS files differ in their bytes and
-were not compared shape by shape. It started at 14:27; the maximal deck had written no result by 17:15 and was
-stopped at this landing, so nothing is known from it. No other check was left out of S8 or S9.
+signoff/cbt.toml with `extra_rules = true`, `--only drc -j 1`) ran on E7's GDS, not on S8's: the two are
+streamed from byte-identical databases and give identical sign-off figures, but the GDS files differ in their
+bytes and were not compared shape by shape. It started at 14:27; the maximal deck had written no result by 17:15 and was
+stopped then, so nothing is known from it. No other check was left out of S8 or S9.

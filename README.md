@@ -58,9 +58,9 @@ the four-state simulation, the target measurements and the SRAM hold report.
 
 Open:
 - The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for
-  a release of over 10,000 cells. A separate run of the full deck with them on E7's GDS (the
-  second-round database of S7, whose logs and figures equal S8's) started at 14:27 on one core; its maximal
-  deck had written no result by 17:15, when it was still running, and it was stopped at this landing.
+  a release of over 10,000 cells. A separate run of the full deck with them on E7's GDS (streamed
+  from the second-round database of S7, which is byte for byte S8's) started at 14:27 on one core; its maximal
+  deck had written no result by 17:15 and was stopped then, so nothing is known from it.
 - STATUS bits 2:0 read 0 for one cycle at each of the two handoffs inside post-processing (found while the
   interface was checked against the RTL; *Rutland-CBT interface* tells software to poll twice). This is RTL
   behaviour under the freeze and has not been changed.
@@ -79,6 +79,7 @@ Release 1.0 is commit 0a1f763, tagged `v1.0`. It holds 2eb3d3a's files and the f
 runs/signoff.csv. Later commits change only the README and the records in doc/ and runs/.
 
 What was run, in one clean checkout with an empty build folder (runs/closure.rst):
+
 1. `make signoff SIGNOFF_ARGS=--record` at 2eb3d3a (S8): setup, synthesis, floorplan, placement, clock tree
    and routing (R4), two ECO rounds (E8), the full sign-off, scan shift, the four-state simulation, the target
    measurements and the SRAM hold report. It took 3 h 26 min on 8 threads.
@@ -87,9 +88,9 @@ What was run, in one clean checkout with an empty build folder (runs/closure.rst
    `make handoff-model-check-refuses` (H1), all passing. The stand-alone constraints gave sign-off's worst slack within 0.33 ps in both
    modes at slow and fast, and the Liberty models agreed with the block in 330 of 330 figures within 5 ps.
 
-Left out: the DRC deck's extra rule sets, which the command leaves out of a release of over 10,000 cells
-because on this strip they run for hours on one core. A separate run of them on an identical build (E7) had not finished when this release
-landed (runs/closure.rst).
+Left out: the DRC deck's extra rule sets, which the command leaves out of a release of over 10,000 cells. On
+this strip they have run for hours on one core at every attempt; a separate run on E7's GDS, streamed from a
+database byte for byte S8's, had written no result when it was stopped at this landing (runs/closure.rst).
 
 Where the delivered items are:
 
