@@ -267,8 +267,8 @@ Release run (S9) and hand-off views
 -----------------------------------
 
 At 0a1f763 (2eb3d3a with S8's runs/signoff.csv), in the same checkout, `signoff run signoff/cbt.toml
---release` (S9, 25 minutes) applied the release bars to S8's database. The record check compared all 20
-recorded figures with S8's and passed, and the coverage and mutant bars held on the design's own bench alone.
+--release` (S9, 25 minutes) applied the release bars to S8's database. The record check compared the 18
+figures that S8 recorded with this run's and passed (20 items), and the coverage and mutant bars held on the design's own bench alone.
 The deck's extra rules were left out, as the command does for a release of over 10,000 cells
 (runs/closure/release_S9.txt):
 
