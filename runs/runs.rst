@@ -146,7 +146,7 @@ Runs
      - 0
      - +0.056 (fast)
      - 0
-     - main and wells rules 0 markers, LVS clean; extra rule sets started separately
+     - main and wells rules 0 markers, LVS clean; extra rule sets run separately on its GDS, stopped with no result
      - 52,811 placed cells
    * - R4, E8 and S8, clean closure run: `make signoff SIGNOFF_ARGS=--record` (runs/closure.rst)
      - 2eb3d3a

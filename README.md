@@ -126,7 +126,7 @@ calls it.
 ## Building
 
 `make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two ECO
-rounds, 3 h 0 min on 8 threads); `make signoff` adds the full sign-off run and the project's own
+rounds, 3 h 0 min on 8 threads in S8); `make signoff` adds the full sign-off run and the project's own
 checks (scan shift, four-state simulation, target measurements and the SRAM hold report), and `make handoff`
 writes the hand-off views to build/handoff. Both rebuild the ECO rounds first; to judge an existing build
 without that, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. Other targets:
