@@ -99,27 +99,65 @@ eco: route
 	  from=$$round; \
 	done
 
+# Release 1.1: functional ECO on release 1.0's final database
+# rtl/, tb/ and tests/ stay as release 1.0, so the rules above rebuild 1.0's database. The RTL and bench changes
+# of 1.1 are patches in eco/, which eco-source applies to a copy in build/eco_source. busy-fix-stage
+# synthesises the patched RTL (sign-off proves the ECO netlist against it), adds the netlist difference to 1.0's
+# final database in flow/busy_fix.tcl and finishes the variant.
+FIX_PATCHES ?= eco/busy_fix.patch eco/status_poll.patch
+FIX_SOURCE := $(BUILD)/eco_source
+FIX := busy_fix
+FIX_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cbt/$(FIX)
+FIX_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cbt/$(FIX)
+FINAL_RESULTS := $(FIX_RESULTS)
+.PHONY: eco-source busy-fix busy-fix-stage signoff-checks
+
+eco-source:
+	rm -rf $(FIX_SOURCE)
+	mkdir -p $(FIX_SOURCE)
+	cp -r rtl tb tests $(FIX_SOURCE)
+	for patch in $(FIX_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FIX_SOURCE) < $$patch || exit 1; \
+	done
+
+busy-fix: eco
+	$(MAKE) --no-print-directory busy-fix-stage
+
+# The ECO stage alone, on an existing 1.0 build
+busy-fix-stage: eco-source
+	rm -rf $(FIX_RESULTS) $(FIX_LOGS)
+	mkdir -p $(FIX_RESULTS) $(FIX_LOGS)
+	$(ORFS) FLOW_VARIANT=$(FIX) VERILOG_FILES="$$(LC_ALL=C ls $(FIX_SOURCE)/rtl/*.sv | tr "\n" " ")" synth
+	ECO_FROM=$(ECO_RESULTS) ECO_RESULTS=$(FIX_RESULTS) \
+	  stdbuf -o L $(OPENROAD) -log $(FIX_LOGS)/busy_fix.log flow/busy_fix.tcl > $(FIX_LOGS)/busy_fix.out 2>&1 \
+	  || { tail -20 $(FIX_LOGS)/busy_fix.log; exit 1; }
+	for stage in 5_route 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(FIX_RESULTS)/$$stage.sdc || exit 1; done
+	$(ORFS) FLOW_VARIANT=$(FIX) do-6_report do-gds
+
 # Full sign-off and the project's own checks on the finished design. Every check runs; the first failure
 # sets the exit status. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: eco
+# signoff-checks judges an existing build without rebuilding it.
+signoff: busy-fix
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
 	status=0; \
-	signoff run signoff/cbt.toml -D variant=$(lastword $(ECO_ROUNDS)) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/cbt.toml -D variant=$(FIX) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
-	MEASURE_DB=$(ECO_RESULTS)/6_final.odb $(MAKE) --no-print-directory measure-targets || status=1; \
+	MEASURE_DB=$(FINAL_RESULTS)/6_final.odb $(MAKE) --no-print-directory measure-targets || status=1; \
 	$(MAKE) --no-print-directory sram-hold || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist and the constraints. The SPEFs are
-# sign-off's extraction of the last ECO round's database, and each Liberty model is written from its own.
+# sign-off's extraction of the final database, and each Liberty model is written from its own.
 HANDOFF := $(BUILD)/handoff
-handoff: eco
+handoff: busy-fix
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	signoff run signoff/cbt.toml --only parasitics -D variant=$(lastword $(ECO_ROUNDS)) \
-	  --out $(HANDOFF)/extraction
+	signoff run signoff/cbt.toml --only parasitics -D variant=$(FIX) --out $(HANDOFF)/extraction
 	for corner in typ slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(FINAL_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF_DIR=$(HANDOFF)/extraction/parasitics \
 	    $(OPENROAD) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
 	    || { tail -3 $(LOGS)/handoff_$$corner.log; exit 1; }; \
@@ -127,7 +165,7 @@ handoff: eco
 	  test -s $(HANDOFF)/cbt_$$corner.spef || { echo "handoff: no SPEF at $$corner"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory handoff-sdc
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/cbt.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/cbt.gds
 	cp flow/cbt.sdc $(HANDOFF)/cbt.sdc
 	ls -l $(HANDOFF)
 
@@ -136,7 +174,7 @@ handoff: eco
 # times each mode at slow and fast in a fresh OpenSTA session on the hand-off views alone, against sign-off's
 # worst slack. The model check compares the Liberty models with the routed block at every corner.
 .PHONY: handoff-sdc handoff-check handoff-check-refuses handoff-model-check handoff-model-check-refuses
-HANDOFF_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_DB ?= $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_REPORT ?= $(BUILD)/signoff/cbt/report.json
 HANDOFF_CHECK ?= $(REPORTS)/handoff_check
 HANDOFF_TOLERANCE_PS ?= 5
@@ -193,7 +231,7 @@ handoff-model-check-refuses:
 	@echo "handoff-model-check-refuses: refused as expected"
 
 # SRAM clock-pin slew and input hold at slow and fast on the final database, with sign-off's extraction
-SRAM_DB ?= $(ECO_RESULTS)/6_final.odb
+SRAM_DB ?= $(FINAL_RESULTS)/6_final.odb
 SRAM_SPEF_DIR ?= $(BUILD)/signoff/cbt/parasitics
 sram-hold:
 	mkdir -p $(REPORTS)
@@ -208,7 +246,7 @@ sram-hold:
 
 # Ten worst setup endpoints at slow and hold endpoints at fast on the final database in func mode, with
 # sign-off's extraction, and the worst SRAM read, SRAM input and register crossing paths
-PATHS_DB ?= $(ECO_RESULTS)/6_final.odb
+PATHS_DB ?= $(FINAL_RESULTS)/6_final.odb
 PATHS_SPEF_DIR ?= $(BUILD)/signoff/cbt/parasitics
 PATHS_REFUSE ?= $(BUILD)/worst_paths_refuses
 # Rows in each section of the two reports. The crossing section has one row for each direction of the
@@ -279,13 +317,13 @@ scan-shift-refuses:
 	@echo "scan-shift-refuses: refused as expected"
 
 # Four-state simulation
-check-four-state:
-	scripts/four_state_sim.sh --out $(BUILD)/four_state
+check-four-state: eco-source
+	scripts/four_state_sim.sh --design eco/design.json --out $(BUILD)/four_state
 
 # A disp_valid register left unknown after reset must be reported.
-check-four-state-refuses:
+check-four-state-refuses: eco-source
 	mkdir -p $(BUILD)/four_state
-	if scripts/four_state_sim.sh --out $(BUILD)/four_state --inject no_reset \
+	if scripts/four_state_sim.sh --design eco/design.json --out $(BUILD)/four_state --inject no_reset \
 	   > $(BUILD)/four_state/refuse.log; then \
 	  echo "check-four-state-refuses: an unknown disp_valid was accepted"; exit 1; \
 	fi

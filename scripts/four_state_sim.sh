@@ -4,11 +4,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 source=elaborated
+design=design.json
 inject=none
 out=build/four_state
 while [[ $# -gt 0 ]]; do
   case $1 in
     --source) source=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --inject) inject=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) echo "four_state_sim: unknown option $1" >&2; exit 2 ;;
@@ -36,8 +38,12 @@ done
 
 mkdir -p $out
 rm -f $out/cbt_elaborated.v $out/four_state.vvp $out/sim_$inject.log
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in design.json"
+[[ -f $design ]] || fail "missing $design"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[[ ${#rtl[@]} -gt 0 ]] || fail "no RTL files in $design"
+for file in "${rtl[@]}"; do
+  [[ -f $file ]] || fail "missing $file"
+done
 
 # Design source
 # Icarus rejects two constructs of the RTL (an enum assigned from a conditional of two enum constants, and a

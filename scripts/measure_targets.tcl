@@ -4,6 +4,8 @@ set results $::env(FLOW_RESULTS)
 set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$results/6_final.odb"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sdc_file [file normalize [file join [file dirname [info script]] .. flow cbt.sdc]]
+# Reports give paths from the project's root, so that they read the same in every checkout.
+set root [file dirname [file dirname [file normalize [info script]]]]/
 
 set target_utilisation 53.0
 set utilisation_tolerance 1.0
@@ -23,9 +25,9 @@ proc line {verdict name figure} {
 }
 
 proc finish {} {
-  global lines failures database
+  global lines failures database root
   set report [open $::env(FLOW_REPORTS)/measure_targets.txt w]
-  puts $report "Targets measured on $database"
+  puts $report "Targets measured on [string map [list $root ""] $database]"
   foreach entry $lines {
     puts $report $entry
     puts $entry

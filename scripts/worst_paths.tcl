@@ -465,8 +465,10 @@ if {$side eq "max"} {
 }
 
 # Report
+# Paths are given from the project's root, so that the report reads the same in every checkout.
+set root [file dirname [file dirname [file normalize [info script]]]]/
 set lines [list "Worst $check paths of cbt at [cbt_extraction $corner], func mode" \
-  "Database: $database" "Parasitics: $spef" ""]
+  "Database: [string map [list $root ""] $database]" "Parasitics: [string map [list $root ""] $spef]" ""]
 foreach section $sections {
   lassign $section title header rows
   set widths [lmap column $header { string length $column }]

@@ -1,18 +1,19 @@
 include = ["signoff/cbt.limits.toml", "signoff/cbt.power.toml"]
-design = "design.json"
+# Release 1.1: the patched copy that make eco-source writes (eco/design.json)
+design = "eco/design.json"
 # The deck and the extraction take tens of minutes on a 3.5 mm2 strip of 52,000 cells.
 patience = 4
 
-# The last ECO variant holds the routed database after the rounds of flow/eco.tcl;
-# -D variant=base -D stage=5_route reads the flow's own routed database.
+# busy_fix holds release 1.1, the functional ECO of flow/busy_fix.tcl on release 1.0's final database (eco2,
+# the last round of flow/eco.tcl). -D variant=base -D stage=5_route reads the flow's own routed database.
 [vars]
-variant = "eco2"
+variant = "busy_fix"
 stage = "6_final"
 
 # Every run sets PDK_ROOT to the run-time kit copy made by scripts/setup_kit.sh,
 # which has no 2048x64 view.
 [files]
-synth = "build/flow/results/ihp-sg13g2/cbt/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/cbt/busy_fix/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cbt/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/cbt/$variant/6_final.gds"
 
@@ -41,7 +42,7 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 # The 4- and 12-lane blocks, each checked against its own search length and ping period
 [[extra_bench]]
 top = "cbt_tb"
-files = ["tb/cbt_tb.sv"]
+files = ["build/eco_source/tb/cbt_tb.sv"]
 defines = ["CBT_LANES=4"]
 plusargs = ["+test=workload"]
 
@@ -50,12 +51,20 @@ plusargs = ["+test=workload"]
 # mutants still run against 8 lanes here and only coverage sees the 12-lane block.
 [[extra_bench]]
 top = "cbt_tb"
-files = ["tb/cbt_tb.sv"]
+files = ["build/eco_source/tb/cbt_tb.sv"]
 defines = ["CBT_LANES=12"]
 plusargs = ["+test=workload", "+test=lag_window"]
 
+# Faults are planted in rtl/ and reach the bench through the patched copy.
 [[fault]]
 patch = "tests/faults/extra_read_stage.patch"
+build = "make eco-source"
+fails = "bench"
+
+# Release 1.0's RTL with 1.1's bench: the STATUS poll must fail at a handoff.
+[[fault]]
+name = "busy_gap"
+build = "make eco-source FIX_PATCHES=eco/status_poll.patch"
 fails = "bench"
 
 [[allow]]
@@ -101,3 +110,9 @@ reason = "rst_n is synchronised on assertion and release by two flops without re
 # them out, as a release of over 10,000 cells does; they run on their own (runs/route.rst).
 [decks]
 extra_rules = false
+
+# Release 1.1 adds one gate in front of post_busy on release 1.0's final database.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/cbt/eco2/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 is a functional ECO on release 1.0's final database"

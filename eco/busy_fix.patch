@@ -1,0 +1,35 @@
+--- a/rtl/cbt.sv
++++ b/rtl/cbt.sv
+@@ -507,7 +507,9 @@
+     .current_is_1    (current_is_1),
+     .window_drop     (window_drop),
+     .peak_busy       (peak_busy),
++    .peak_done       (peak_done),
+     .phase_busy      (phase_busy),
++    .phase_done      (phase_done),
+     .resolver_busy   (resolver_busy),
+     .post_busy       (post_busy),
+     .fine_lag        (fine_lag),
+--- a/rtl/cbt_regs.sv
++++ b/rtl/cbt_regs.sv
+@@ -26,7 +26,9 @@
+   input  logic             current_is_1,
+   input  logic             window_drop,
+   input  logic             peak_busy,
++  input  logic             peak_done,
+   input  logic             phase_busy,
++  input  logic             phase_done,
+   input  logic             resolver_busy,
+   output logic             post_busy,
+   input  logic [3:0][15:0] fine_lag,
+@@ -108,7 +110,9 @@
+   logic [3:0][15:0] result_bb_phase;
+   logic [3:0][31:0] result_disp;
+ 
+-  assign post_busy = peak_busy | phase_busy | resolver_busy;
++  // Each unit's done pulse covers the cycle before the next unit's busy rises, so post_busy has no gap at the
++  // peak-to-phase and phase-to-resolver handoffs.
++  assign post_busy = peak_busy | peak_done | phase_busy | phase_done | resolver_busy;
+ 
+   // Core side of the handshake
+   cbt_sync u_req_sync (
