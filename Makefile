@@ -101,7 +101,8 @@ eco: route
 
 # Release 1.1: functional ECO on release 1.0's final database
 # rtl/, tb/ and tests/ stay as release 1.0, so the rules above rebuild 1.0's database. The RTL and bench changes
-# of 1.1 are patches in eco/, which eco-source applies to a copy in build/eco_source. busy-fix-stage
+# of 1.1 are patches in eco/, which eco-source applies to a copy in build/eco_source, where it also writes the
+# data of the cases that a patch adds, from the reference model. busy-fix-stage
 # synthesises the patched RTL (sign-off proves the ECO netlist against it), adds the netlist difference to 1.0's
 # final database in flow/busy_fix.tcl and finishes the variant.
 FIX_PATCHES ?= eco/busy_fix.patch eco/status_poll.patch
@@ -115,9 +116,12 @@ FINAL_RESULTS := $(FIX_RESULTS)
 eco-source:
 	rm -rf $(FIX_SOURCE)
 	mkdir -p $(FIX_SOURCE)
-	cp -r rtl tb tests $(FIX_SOURCE)
+	cp -r rtl tb tests model $(FIX_SOURCE)
 	for patch in $(FIX_PATCHES); do \
 	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FIX_SOURCE) < $$patch || exit 1; \
+	done
+	for generator in $(FIX_SOURCE)/tests/make_*.py; do \
+	  test ! -f $$generator || python3 $$generator --out $(FIX_SOURCE)/tests/cases || exit 1; \
 	done
 
 busy-fix: eco
@@ -352,17 +356,23 @@ power-sources:
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/cbt.power.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
-# Layout picture of a flow stage, drawn from its DEF
+# Layout picture of a flow stage, drawn from its DEF, with PNG_MARK's cells ringed in red
 PNG_STAGE := 3_place
+PNG_RESULTS ?= $(RESULTS)
+PNG_MARK ?=
+PNG_WINDOW ?=
+PNG_NAME ?= $(PNG_STAGE)
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 layout-png:
 	mkdir -p $(BUILD)/pictures
-	echo 'read_db $(RESULTS)/$(PNG_STAGE).odb; write_def $(BUILD)/pictures/$(PNG_STAGE).def' > $(BUILD)/pictures/write_def.tcl
-	$(OPENROAD) $(BUILD)/pictures/write_def.tcl > $(BUILD)/pictures/write_def.log
-	klayout -zz -r scripts/layout_png.py -rd input=$(BUILD)/pictures/$(PNG_STAGE).def \
-	  -rd output=$(BUILD)/pictures/$(PNG_STAGE).png -rd lefs="$(LAYOUT_LEFS)"
-	@echo "layout-png: $(BUILD)/pictures/$(PNG_STAGE).png"
+	PNG_DB=$(PNG_RESULTS)/$(PNG_STAGE).odb PNG_DEF=$(BUILD)/pictures/$(PNG_NAME).def PNG_MARK="$(PNG_MARK)" \
+	  $(OPENROAD) -log $(BUILD)/pictures/write_def.log scripts/layout_def.tcl > /dev/null \
+	  || { tail -3 $(BUILD)/pictures/write_def.log; exit 1; }
+	klayout -zz -r scripts/layout_png.py -rd input=$(BUILD)/pictures/$(PNG_NAME).def \
+	  -rd output=$(BUILD)/pictures/$(PNG_NAME).png -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd marks="$$(cat $(BUILD)/pictures/$(PNG_NAME).def.marks)" -rd window="$(PNG_WINDOW)"
+	@echo "layout-png: $(BUILD)/pictures/$(PNG_NAME).png"
 
 report-place-timing:
 	$(OPENROAD) -log $(LOGS)/place_timing.log flow/report_place_timing.tcl > /dev/null

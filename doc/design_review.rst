@@ -5,7 +5,8 @@ Rutland-CBT design review
 The plan was reviewed against the statement of work before any design work, by working concrete cases through it
 and recomputing its budgets. Eleven faults were shown (DR1 to DR11). The changes that followed (the programmable
 broadband lag, the snapshot at search start and the reset handling of the register port) were reviewed the same
-way and gave four more (DR12 to DR15). Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
+way and gave four more (DR12 to DR15). DR16 was found in the interface check after release 1.0 and is fixed in
+release 1.1 by a functional ECO. Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
 interface*. The bench runs named below are runs of the top-level testbench.
 
 .. list-table::
@@ -123,6 +124,17 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - ``rst_n`` is synchronised on assertion as well as release, and register access stops one cycle before
        the core reset asserts. A read returns the old value or the reset value.
      - Bench run core_reset
+   * - DR16
+     - A driver polls STATUS once for idle and reads bits [2:0] as 0 in the cycle in which the peak unit hands
+       over to the phase unit, or the phase unit to the resolver. It reprograms the block while the ping is still
+       processed. The sequencer's start condition reads the same gap, so only timing keeps the next search from
+       starting inside it.
+     - high
+     - STATUS[1] also includes the done pulses of the peak and phase units, so it stays at 1 from the start of a
+       search to the end of the resolver. The change is one OR gate in front of ``post_busy``, added to release
+       1.0's layout by the ECO in flow/busy_fix.tcl.
+     - Bench run status_poll (fails on release 1.0's RTL, planted as fault busy_gap) and the post-processing
+       busy assertion
 
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)

@@ -385,11 +385,38 @@ CENTRE_TRACKED and LOST_COUNT do not wait for the words. They change in the reso
 around the time its first word is offered, so while ``disp_ready`` holds a ping's words they already show that
 ping and PING_COUNT still shows the one before.
 
-STATUS[1] is the OR of the busy flags of the peak, phase and resolver units. A unit clears its flag at the edge
-at which it starts the next unit, and the next one sets its own flag an edge later, so STATUS reads with bits
-[2:0] all 0 for one cycle at each of these two handoffs in a ping's post-processing. The handoffs are about 140
-``clk`` cycles apart. Software that polls STATUS for idle must therefore see it idle in two reads in a row that
-are less than 140 cycles apart (reads back to back are about 28 cycles apart).
+STATUS follows a ping as shown below. Bits [2:0] read 0 only when the block is idle, so a single read of 0 in
+those bits means that no window waits and that every ping has been processed and its words transferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10
+
+   * - Step
+     - [2] pending
+     - [1] post busy
+     - [0] search busy
+   * - Window complete, search not yet started
+     - 1
+     - 0 or 1
+     - 0
+   * - Search (the peak unit collects each pass)
+     - 0
+     - 1
+     - 1
+   * - Peak fit, phase and resolver, words offered on ``disp_*``
+     - 0
+     - 1
+     - 0
+   * - After the fourth word and the tracking update
+     - 0
+     - 0
+     - 0
+
+STATUS[1] is the OR of the busy flags of the peak, phase and resolver units and of the done pulses with which
+the peak and phase units start the next unit. It therefore stays at 1 from the start of a search until the
+resolver has finished, including the cycle of each handoff in between. A window that completes meanwhile sets
+STATUS[2] at once, so it shows while STATUS[1] is still 1.
 
 The configuration registers (CONTROL, WINDOW_START, CENTRE, GAIN, THRESHOLD, BB_LAG) take effect through a
 snapshot taken when a search starts. A search starts after the previous ping's fourth word has been transferred
@@ -531,8 +558,8 @@ Other collisions
        port is asynchronous to ``clk``, the order is free from the master's side.
      - ``collisions``
    * - STATUS read at a handoff inside the post-processing
-     - Bits [2:0] read 0 although the ping is not finished (see Register map).
-     - Not shown at 8.70 ns. The testbench takes idle only from two reads in a row.
+     - STATUS[1] reads 1. The read sees the unit that finishes or the one that starts.
+     - ``status_poll``
    * - ``reg_rst_n`` asserted during a write
      - The register ends at the old or at the new value. If the master repeats the request after the reset, the
        same write can be performed twice, which is harmless.

@@ -33,3 +33,15 @@
  
    // Core side of the handshake
    cbt_sync u_req_sync (
+@@ -238,6 +242,11 @@
+       lost_count <= 16'd0;
+       ping_count <= 16'd0;
+     end else begin
++      // post_busy rises with the peak unit's start and may fall only at the resolver's end, when ping_done
++      // pulses. The flow reads the RTL without assertions, so $past adds no register to the netlist.
++      assert (post_busy || !$past(post_busy) || ping_done)
++        else $error("post_busy fell without ping_done (peak_done %b, phase_done %b)", peak_done, phase_done);
++
+       if (window_drop) begin
+         drop_count <= drop_count + 16'd1;
+       end
