@@ -415,8 +415,9 @@ those bits means that no window waits and that every ping has been processed and
 
 STATUS[1] is the OR of the busy flags of the peak, phase and resolver units and of the done pulses with which
 the peak and phase units start the next unit. It therefore stays at 1 from the start of a search until the
-resolver has finished, including the cycle of each handoff in between. A window that completes meanwhile sets
-STATUS[2] at once, so it shows while STATUS[1] is still 1.
+resolver has finished, including the cycle of each handoff in between. STATUS[2] rises in the cycle after a
+window's last word is taken, also while STATUS[1] is still 1 from the ping before. A read that the core performs
+in that one cycle on an idle block therefore still shows bits [2:0] at 0, and the next read shows the window.
 
 The configuration registers (CONTROL, WINDOW_START, CENTRE, GAIN, THRESHOLD, BB_LAG) take effect through a
 snapshot taken when a search starts. A search starts after the previous ping's fourth word has been transferred

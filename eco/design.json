@@ -41,7 +41,7 @@
       "+test=tracking",
       "+test=broadband",
       "+test=collisions",
-      "+test=status_poll"
+      "+test=status_poll +cases=build/eco_source/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

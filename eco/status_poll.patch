@@ -218,6 +218,21 @@
          default:
            fail($sformatf("unknown command %024h", command));
        endcase
+@@ -1057,9 +1226,13 @@
+ 
+   task automatic load_case();
+     string folder;
++    string cases;
+     string names[3] = '{"samples.hex", "commands.hex", "expect.hex"};
+     int file;
+-    folder = {"tests/cases/", test_name, "/"};
++    // A case whose data is written at build time is found under +cases.
++    if (!$value$plusargs("cases=%s", cases))
++      cases = "tests/cases";
++    folder = {cases, "/", test_name, "/"};
+     foreach (sample_memory[i])
+       sample_memory[i] = {1'b1, 67'h0};
+     foreach (expect_memory[i])
 --- a/tests/make_status_poll.py
 +++ b/tests/make_status_poll.py
 @@ -0,0 +1,94 @@
