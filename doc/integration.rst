@@ -8,10 +8,17 @@ register port and the test ports on the south edge. The block uses Metal1 to Top
 leaves TopMetal2 to the chip's power distribution. Ports and protocols are specified in *Rutland-CBT interface*,
 and the design is described in *Rutland-CBT specification*.
 
-Every measured figure below names the run that made it. S8 is the closure sign-off: one `make signoff` in a
-clean checkout at 2eb3d3a that routed the design (R4) and ran two ECO rounds on it (E8). S9 is release 1.0's
-`signoff run --release` on the same database, and H1 is `make handoff` with its checks after it, which wrote
-the hand-off views. runs/closure.rst records all three.
+Release 1.1 is the block that the chip takes. It is release 1.0's layout with one functional ECO, which keeps
+STATUS busy across the handoffs inside post-processing (*Rutland-CBT interface*, section Register map). The ECO
+adds one OR gate on fill sites and reroutes the nets around it. It moves, resizes or removes no cell of release
+1.0 and leaves the ports, the pins, their order, the outline and the clock tree as they were, which sign-off's
+`frozen` check confirms against release 1.0's final database. The chip team therefore takes again the netlist,
+the SPEF, the Liberty models and the GDS, and keeps the LEF and the floorplan of the block as they were.
+
+Every measured figure below names the run that made it. S10 is release 1.1's sign-off: one `make signoff` in a
+clean checkout at @@COMMIT@@ that rebuilt release 1.0's database and applied the ECO. H2 is `make handoff` with its
+checks on that database. The outline, pins and straps come from release 1.0's runs (S8, S9 and H1, recorded in
+runs/closure.rst), which the `frozen` check shows to hold for release 1.1 unchanged.
 
 Outline
 =======
@@ -408,9 +415,9 @@ specification*, section SRAM clock tap.
 Hand-off views
 ==============
 
-`make handoff` writes the views into build/handoff/ from the database of the last ECO round. It depends on
-`make eco` and so rebuilds any stage that is out of date. To write the views from an existing build without a
-rebuild, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. The target first runs
+`make handoff` writes the views into build/handoff/ from the final database (the busy_fix variant). It depends on
+`make busy-fix` and so rebuilds release 1.0's flow and the ECO first. To write the views from an existing build
+without a rebuild, give make `-o busy-fix -o eco -o route -o cts -o place -o floorplan -o synth -o setup`. The target first runs
 sign-off's extraction at the three corners. One OpenROAD session per corner then writes that corner's Liberty
 model and copies its SPEF, because with several corners loaded a fast model would take the slow corner's
 clock-to-output. The typical session also writes the netlist and the LEF.
@@ -422,7 +429,7 @@ clock-to-output. The typical session also writes the netlist and the LEF.
    * - File
      - Contents
    * - cbt.gds
-     - The full layout of the last ECO round, including the eight SRAM macros
+     - The full layout of the final database, including the eight SRAM macros
    * - cbt.lef
      - The abstract with the outline, the signal pins, the TopMetal1 supply pins and the obstructions on Metal1
        to TopMetal1

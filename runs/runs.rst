@@ -158,7 +158,7 @@ Runs
      - main and wells rules 0 markers, LVS clean; extra rule sets left out
      - 52,811 placed cells
    * - S9 and H1, release 1.0: `signoff run --release`, `make handoff` and its checks (runs/closure.rst)
-     - 0a1f763 (tag v1.0)
+     - 0a1f763
      - --release: SIGNOFF PASS, 31 checks; hand-off views, handoff-check and handoff-model-check pass, both refusal targets refuse
      - as S8
      - as S8

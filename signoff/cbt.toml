@@ -61,10 +61,12 @@ patch = "tests/faults/extra_read_stage.patch"
 build = "make eco-source"
 fails = "bench"
 
-# Release 1.0's RTL with 1.1's bench: the STATUS poll must fail at a handoff.
+# Release 1.0's RTL with 1.1's bench: the STATUS poll must fail at a handoff. The case's samples are over 1 MB,
+# which a fault's copy of a project over 3 GB leaves out, so the clean copy must be given them.
 [[fault]]
 name = "busy_gap"
 build = "make eco-source FIX_PATCHES=eco/status_poll.patch"
+needs = ["build/eco_source/tests/cases/status_poll/samples.hex"]
 fails = "bench"
 
 [[allow]]

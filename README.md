@@ -16,81 +16,106 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-The design is **signed off**. The closure run S8, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout
-with an empty build folder at 2eb3d3a, ended `SIGNOFF PASS cbt: 30 passed; not applicable: frozen, rebuilt, levels, record`, and the project's own scripts
-passed on the same database. Release 1.0 (below) repeated the sign-off with the release bars. signoff/pending
-is empty. RTL freeze stands at 70ebf96; the only RTL change since is the CBT_LANES define (398c461), which leaves
-the 8-lane netlist unchanged. The figures below are S8's, at 2eb3d3a, unless a row says otherwise
-(runs/closure.rst).
+Release 1.1 is release 1.0 with one functional ECO, which keeps STATUS busy across the two handoffs inside
+post-processing (see Release 1.1 below). The clean run S10, one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout with an empty build folder, rebuilt release 1.0's database byte for byte, applied the ECO and ended
+`SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`, with
+`frozen`, `equiv` and `rtl` passed. The one failure was in our configuration: the clean copy of the planted
+fault `busy_gap` lacked the new case's samples (over 1 MB, which a fault's copy of a project over 3 GB leaves
+out), so the case failed with and without the fault. The fault now names that file under `needs`, and passed on
+S10's build. The project's own scripts passed on S10's database. The release run S11 (below) judges the same database with the fixed configuration and the release bars. signoff/pending is empty. The
+figures below are S10's, at 217846d, unless a row says otherwise (runs/busy_fix.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| cells | 34,455 sizing count, 45,734 flow synthesis (locked bound 64,000) | 45,734 synthesised; 52,811 placed after the tree, repair, two ECO rounds and the antenna diodes | S8, 2eb3d3a |
-| lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S8 bench, 2eb3d3a |
-| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S8 bench, 2eb3d3a |
-| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S8 bench, 2eb3d3a |
-| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S8 faults, 2eb3d3a |
-| placed timing, func, slow, scan in | WNS no worse than -0.44 ns | +0.046 ns, TNS 0 (ideal clocks, placement parasitics); R4's placed database is byte for byte R3's | R3, 93336c3 |
-| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | +0.102 ns in func at slow (read mux to a lane); typical +1.920, fast +2.897; shift +28.654 at slow | S8, 2eb3d3a |
-| hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S8, 2eb3d3a |
-| register clock | 40 ns, asynchronous | met; crossings by set_max_delay met, +0.231 ns under the 8.70 ns bound | S8; worst-paths after S8, 2eb3d3a |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner; worst 287.8 fF against 300 at slow; every A_DOUT net within 64 fF; every port buffered | S8, 2eb3d3a |
-| utilisation | 53% at the floorplan | 52.79% at the floorplan; 58.75% at the end | S8 measure-targets, 2eb3d3a |
-| outline | 4:1, die area at most 3,520,000 um2 | 4.0000:1, 3,749.76 x 937.44 um (3,515,200 um2) | S8, 2eb3d3a |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire; held by sign-off's routing check | S8, 2eb3d3a |
-| clock tree | balanced from the centre | clk leaves at 2.078 to 2.396 ns (mean 2.270) at slow, extracted | S8 measure-targets, 2eb3d3a |
-| SRAM clock advance | about 1.0 ns at slow | 0.981 to 1.055 ns on the mean register leaf | S8 measure-targets, 2eb3d3a |
-| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast, with no hold buffers | S8 sram-hold, 2eb3d3a |
-| static IR drop | 3% a rail, from the TopMetal1 pins | 0.099% worst rail (VSS, 1.19 mV), fed at the assumed TopMetal2 crossings | S8, 2eb3d3a |
-| power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S8, 2eb3d3a |
-| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see below) | S8, 2eb3d3a |
-| coverage | 90% of lines and branches | 97.6% lines, 95.3% branches by the design's own bench | S8, 2eb3d3a |
-| hand-off constraints | stand-alone, sign-off's slack within a few ps | within 0.33 ps in func and shift at slow and fast | H1 handoff-check, 0a1f763 |
-| hand-off Liberty models | agree with the block within a few ps | 330 of 330 figures within 5 ps, worst 1.97 ps | H1 handoff-model-check, 0a1f763 |
+| cells | 34,455 sizing count, 45,734 flow synthesis of 1.0 (locked bound 64,000) | 1.0's 52,811 placed cells and one OR3 (52,812); the patched RTL synthesises to 45,715 | S10, 217846d |
+| lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S10 bench, 217846d |
+| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S10 bench, 217846d |
+| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S10 bench, 217846d |
+| STATUS during a ping | bits [2:0] never all 0 from the end of a window to the ping's last word | 0 idle reads of 17,861 inside 28 pings; release 1.0's RTL gives 2, one at each handoff | status_poll in S10's bench, and runs/busy_fix/status_poll_runs.txt at 5b52fa2 |
+| read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S10 faults, 217846d |
+| ECO | one functional change on 1.0's final database, no cell moved | 1 cell added, 0 removed, 0 resized, 0 moved; 47 nets re-routed; ports, pins, pin order, outline, placement and clock tree unchanged | S10 frozen, 217846d |
+| core clock, setup | 8.70 ns at slow, 1.08 V, 125 C, 5% OCV | +0.103 ns in func at slow (read mux to a lane); typical +1.918, fast +2.895; shift +28.655 at slow | S10, 217846d |
+| hold | met at every corner | +0.056 ns at fast, +0.099 typical, +0.179 slow, in func and shift | S10, 217846d |
+| register clock | 40 ns, asynchronous | met; crossings by set_max_delay met, +0.231 ns under the 8.70 ns bound | S10; worst-paths after S10, 217846d |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | met at every corner; worst 287.8 fF against 300 at slow; every A_DOUT net within 64 fF | S10, 217846d |
+| utilisation | 53% at the floorplan | 52.79% at the floorplan; 58.75% at the end | S10 measure-targets, 217846d |
+| outline | 4:1, die area at most 3,520,000 um2 | 4.0000:1, 3,749.76 x 937.44 um (3,515,175 um2), unchanged from 1.0 | S10, 217846d |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | TopMetal2 carries no wire | S10 routing, 217846d |
+| clock tree | balanced from the centre | clk leaves at 2.078 to 2.396 ns (mean 2.270) at slow, extracted; unchanged from 1.0 | S10 measure-targets, 217846d |
+| SRAM clock advance | about 1.0 ns at slow | 0.981 to 1.055 ns on the mean register leaf | S10 measure-targets, 217846d |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast, with no hold buffers | S10 sram-hold, 217846d |
+| static IR drop | 3% a rail, from the TopMetal1 pins | 0.099% worst rail (1.19 mV), fed at the assumed TopMetal2 crossings | S10, 217846d |
+| power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S10, 217846d |
+| DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see Open) | S10, 217846d |
+| coverage | 90% of lines and branches | 97.6% lines, 95.2% branches by the design's own bench | S10, 217846d |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | S10, 217846d |
 
-Closed in S8: every check of the command (lock, design, bench, size, coverage, mutants, gate-level simulation,
-structure, crossings, placement, antenna, equivalence, grid, parasitics, macros, corners, constraints, clocks,
-exceptions, SDC, power, routing, IR drop, the RTL comparison, LVS, DRC main rules, slack, electrical, the goals
-and the planted fault). The four electrical classes that S4 left are closed at their cause, and S6's two last
-misses (setup -0.006 ns, one pin at 301.7 fF) by the second ECO round (runs/closure.rst). The project's own
-scripts passed on the final database: scan shift through all eight chains (930 shift cycles, 0 wrong bits),
-the four-state simulation, the target measurements and the SRAM hold report.
+Closed in S10: every check of the command but the planted faults, `frozen` among them (the ports, pins, pin order, outline, placement
+and clock tree of release 1.0's final database are unchanged). The ECO netlist is proved against the synthesis
+of the patched RTL (`equiv`) and against the RTL (`rtl`). The planted faults fail the bench: the extra read
+stage and release 1.0's RTL under the new STATUS poll (`busy_gap`). The project's own scripts passed on the final
+database: scan shift through all eight chains, the four-state simulation, the target measurements and the SRAM
+hold report.
 
 Open:
-- The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for
-  a release of over 10,000 cells. A separate run of the full deck with them on E7's GDS (streamed
-  from the second-round database of S7, which is byte for byte S8's) started at 14:27 on one core; its maximal
-  deck had written no result by 17:15 and was stopped then, so nothing is known from it.
-- STATUS bits 2:0 read 0 for one cycle at each of the two handoffs inside post-processing (found while the
-  interface was checked against the RTL; *Rutland-CBT interface* tells software to poll twice). This is RTL
-  behaviour under the freeze and has not been changed.
+- The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for a
+  release of over 10,000 cells. A run with them on the rebuilt release 1.0 GDS is recorded in runs/busy_fix.rst.
+- The STATUS poll case hits each handoff cycle of release 1.0 with exactly one read, and the read at the
+  phase-to-resolver handoff is acknowledged 12 cycles before the ping's fourth word. A resolver some 14 cycles
+  faster would move that handoff out of the checked reads, and the case would then pass on 1.0's RTL unseen.
+  The planted fault `busy_gap` shows the case failing on 1.0's RTL at every full sign-off.
+- The post_busy assertion keeps no state of its own. It checks that post_busy falls only with ping_done, and does
+  not check that post_busy rises with the peak unit's start.
+- STATUS[2] rises in the cycle after a window's last word is taken, so a read performed by the core in that one
+  cycle on an idle block shows bits [2:0] at 0 (*Rutland-CBT interface*). No read requested after the last word
+  can land there, but one already in flight can.
+- The detailed router re-routed 47 nets in the ECO, against the four whose pins changed: it rips up
+  neighbours to clear the violations of its first pass, and the router has no option that holds other nets.
 - The mutant check elaborates the design at 8 lanes only, so the 12-lane bench runs (`lag_window`) cannot
   catch survivor 28 (`lag <= LAST_LAG` in `cbt_peak`) there, although that run fails on the mutant at 12 lanes
   when built by hand.
 - Not mended in the project's own scripts: scripts/sram_hold.tcl walks the SRAM pins twice and reads the SPEF
   after the constraints, so the reference registers of its port budgets are chosen without parasitics (its
   SRAM figures equal sign-off's); flow/eco.tcl finds the SRAM outputs over their limit by parsing report text.
+  Both belong to release 1.0's flow, which must rebuild 1.0's database unchanged.
+- CI runs the flow through placement on release 1.0's RTL, which is what the ECO starts from; the patched RTL is
+  synthesised only by `make busy-fix` (outside CI).
 
 Mutant survivors: seven remain and are argued from the code in runs/mutants.rst.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0a1f763, tagged `v1.0`. It holds 2eb3d3a's files and the figures that S8 recorded in
-runs/signoff.csv. Later commits change only the README and the records in doc/ and runs/.
+Release 1.1 is the commit that records S10's figures in runs/signoff.csv, on top of 217846d's files and the
+`needs` entry of the fault `busy_gap` (runs/busy_fix.rst names it).
 
-What was run, in one clean checkout with an empty build folder (runs/closure.rst):
+What changed, and why: release 1.0 showed STATUS bits [2:0] as 0 for one cycle at each handoff inside a ping's
+post-processing, so a driver that polls once could reprogram the block in the middle of a ping, and the
+sequencer's next search was kept out of those cycles by timing alone (DR16 in *Rutland-CBT design review*).
+``post_busy`` now also takes the peak and phase units' done pulses. The layout change is one OR3
+(``busy_fix_or``) between release 1.0's post_busy gate and its three loads, on fill sites beside them, with
+no cell moved or resized and no register added, so the scan chains are release 1.0's.
 
-1. `make signoff SIGNOFF_ARGS=--record` at 2eb3d3a (S8): setup, synthesis, floorplan, placement, clock tree
-   and routing (R4), two ECO rounds (E8), the full sign-off, scan shift, the four-state simulation, the target
-   measurements and the SRAM hold report. It took 3 h 26 min on 8 threads.
-2. `signoff run signoff/cbt.toml --release` at 0a1f763 (S9): `SIGNOFF PASS cbt: 31 passed; not applicable: frozen, rebuilt, levels`.
-3. `make handoff`, `make handoff-check`, `make handoff-check-refuses`, `make handoff-model-check` and
-   `make handoff-model-check-refuses` (H1), all passing. The stand-alone constraints gave sign-off's worst slack within 0.33 ps in both
-   modes at slow and fast, and the Liberty models agreed with the block in 330 of 330 figures within 5 ps.
+How release 1.0 stays buildable: rtl/, tb/, tests/, design.json and the flow of release 1.0 are unchanged, so
+`make eco` rebuilds 1.0's final database (S10 reproduced it byte for byte). The RTL change and the new bench case
+are patches in eco/ (busy_fix.patch, status_poll.patch); `make eco-source` applies them to a copy in
+build/eco_source and writes the new case's data there from the reference model. `make busy-fix` synthesises the
+copy's RTL and runs flow/busy_fix.tcl on 1.0's final database, and signoff/cbt.toml signs off the result
+against eco/design.json, with release 1.0's final database as the `[frozen]` start.
 
-Left out: the DRC deck's extra rule sets, which the command leaves out of a release of over 10,000 cells. On
-this strip they have run for hours on one core at every attempt; a separate run on E7's GDS, streamed from a
-database byte for byte S8's, had written no result when it was stopped at this landing (runs/closure.rst).
+What was run (runs/busy_fix.rst):
+
+1. `make signoff SIGNOFF_ARGS=--record` (S10), in one clean checkout with an empty build folder:
+   release 1.0's flow to its two ECO rounds, the ECO stage, the full sign-off and the project's scripts.
+2. `signoff run signoff/cbt.toml --release` at the release commit (S11), on S10's database.
+3. `make handoff` and its four checks (H2), on S10's database.
+4. The status_poll case on release 1.0's RTL, which fails with two idle reads, one at each handoff, and on 1.1,
+   which passes (runs/busy_fix/status_poll_runs.txt).
+
+Left out: the DRC deck's extra rule sets (see Open).
+
+The chip team takes again the netlist, the SPEF, the Liberty models and the GDS. The LEF, the pins and the
+outline are unchanged, as the `frozen` check shows (doc/integration.rst).
 
 Where the delivered items are:
 
@@ -102,14 +127,21 @@ Where the delivered items are:
 | constraints by mode | build/handoff/cbt_func.sdc and cbt_shift.sdc (stand-alone); flow/cbt.sdc (the flow's) |
 | setup script | scripts/setup_kit.sh (`make setup`), which drops every 2048x64 view from the run-time kit copy |
 | flow library | flow/ (Tcl) and the Makefile |
-| run records | runs/ (runs.rst, closure.rst, excerpts in runs/closure/, signoff.csv) |
+| ECO of release 1.1 | eco/ (patches and design description), flow/busy_fix.tcl |
+| run records | runs/ (runs.rst, closure.rst, busy_fix.rst, excerpts in runs/closure/ and runs/busy_fix/, signoff.csv) |
 | integration notes, interface, specification | doc/integration.rst, doc/interface.rst, doc/specification.rst |
+
+## Release 1.0
+
+Release 1.0 is commit 0a1f763 (the repository has no tags). It holds 2eb3d3a's files and the figures that S8
+recorded in runs/signoff.csv. Its sign-off (S8, S9) and hand-off views (H1) are recorded in runs/closure.rst.
 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS
 signs off. It also uses OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys 0.69 with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout (layout pictures), Python 3.11 with NumPy, and the IHP SG13G2 PDK in
+Verilator 5, Icarus Verilog 13, KLayout (layout pictures), Python 3.11 with NumPy, GNU patch (`make
+eco-source`), and the IHP SG13G2 PDK in
 `$PDK_ROOT`. `make setup` builds a run-time copy of the PDK and of the flow's platform without any 2048x64 view,
 and every flow step and sign-off run reads that copy.
 
@@ -117,20 +149,21 @@ and every flow step and sign-off run reads that copy.
 
     bash tests/run_ci.sh
 
-It builds the run-time kit copy, runs `signoff run signoff/cbt.toml --only lock,design,bench,mutants,coverage`
-and the model's self-checks, runs the flow through placement (`make ci-flow`: synthesis, floorplan, grid, scan,
-placement, the supply check, the floorplan and scan check and the setup script's refusal), then
-`signoff run --early` on the placed database and the four-state simulation. `.ci/run` installs what it needs and
-calls it.
+It builds the run-time kit copy and the patched copy of release 1.1 (`make eco-source`), runs `signoff run
+signoff/cbt.toml --only lock,design,bench,mutants,coverage` on it and the model's self-checks, runs the flow
+through placement (`make ci-flow`: synthesis, floorplan, grid, scan, placement, the supply check, the floorplan
+and scan check and the setup script's refusal), then `signoff run --early` on the placed database and the
+four-state simulation. `.ci/run` installs what it needs and calls it.
 
 ## Building
 
-`make eco` runs the whole flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two ECO
-rounds, 3 h 0 min on 8 threads in S8); `make signoff` adds the full sign-off run and the project's own
-checks (scan shift, four-state simulation, target measurements and the SRAM hold report), and `make handoff`
-writes the hand-off views to build/handoff. Both rebuild the ECO rounds first; to judge an existing build
-without that, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. Other targets:
-`check-floorplan`, `scan-shift`, `check-four-state`, `measure-targets`, `sram-hold`, `power-sources`,
-`report-place-timing`, `worst-paths`, `handoff-check`, `handoff-model-check` and `layout-png`, each with a `-refuses` target that shows it failing on a bad input where
-one exists. The sign-off run needs about 25 minutes, mostly DRC and LVS; `patience = 4` in signoff/cbt.toml
-gives its tools room on this strip.
+`make eco` runs release 1.0's flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two
+ECO rounds, 3 h 4 min on 8 threads in S10). `make busy-fix` adds release 1.1's ECO stage, `make signoff` the full
+sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
+hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
+On an existing build, `make busy-fix-stage` runs the ECO stage alone and `make signoff-checks` the sign-off and
+the scripts alone. Other targets: `eco-source`, `check-floorplan`, `scan-shift`, `check-four-state`,
+`measure-targets`, `sram-hold`, `power-sources`, `report-place-timing`, `worst-paths`, `handoff-check`,
+`handoff-model-check` and `layout-png` (PNG_MARK rings cells), each with a `-refuses` target that shows it
+failing on a bad input where one exists. The sign-off run needs about 30 minutes, mostly DRC and LVS;
+`patience = 4` in signoff/cbt.toml gives its tools room on this strip.
