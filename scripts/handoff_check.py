@@ -14,6 +14,13 @@ SESSION = PROJECT / "scripts" / "handoff_sta.tcl"
 TIMEOUT_S = 1800
 
 
+def shown(path):
+    """A path under the project's root, given from the root, so that reports read the same in every checkout."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.path.abspath(str(path))
+    return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
+
+
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="hand-off folder with cbt.v, cbt_CORNER.spef, cbt_MODE.sdc")
@@ -105,7 +112,7 @@ def main():
             lambda case: run_session(case, netlist, sdcs[case[0]], spefs[case[1]], out, args.threads), cases)))
 
     lines = [
-        f"Stand-alone OpenSTA on {handoff} against sign-off's {report_path}",
+        f"Stand-alone OpenSTA on {shown(handoff)} against sign-off's {shown(report_path)}",
         f"Worst slack in ns; a difference over {args.tolerance_ps:g} ps fails.",
         "",
         f"{'mode':6} {'corner':7} {'sign-off setup':>14} {'sta setup':>10} {'diff ps':>8} "

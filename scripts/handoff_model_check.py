@@ -29,6 +29,13 @@ OUTPUTS = [
 ]
 
 
+def shown(path):
+    """A path under the project's root, given from the root, so that reports read the same in every checkout."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.path.abspath(str(path))
+    return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
+
+
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="hand-off folder with cbt.v, cbt_CORNER.lib and .spef")
@@ -165,7 +172,7 @@ def main():
             lambda corner: check_corner(corner, args, handoff, out, libs, arcs), corners)))
 
     lines = [
-        f"Liberty models of {handoff} against the routed block {args.db}, func mode, the hand-off SPEF",
+        f"Liberty models of {shown(handoff)} against the routed block {shown(args.db)}, func mode, the hand-off SPEF",
         "The model is written without derates and is compared with the block timed the same way; the block",
         "with the SDC's 5% derates is shown beside it. Times in ns; a difference over "
         f"{args.tolerance_ps:g} ps fails.",
