@@ -15,10 +15,11 @@ adds one OR gate on fill sites and reroutes the nets around it. It moves, resize
 `frozen` check confirms against release 1.0's final database. The chip team therefore takes again the netlist,
 the SPEF, the Liberty models and the GDS, and keeps the LEF and the floorplan of the block as they were.
 
-Every measured figure below names the run that made it. S10 is release 1.1's sign-off: one `make signoff` in a
-clean checkout at @@COMMIT@@ that rebuilt release 1.0's database and applied the ECO. H2 is `make handoff` with its
-checks on that database. The outline, pins and straps come from release 1.0's runs (S8, S9 and H1, recorded in
-runs/closure.rst), which the `frozen` check shows to hold for release 1.1 unchanged.
+Every measured figure below names the run that made it. S10 is one `make signoff` in a clean checkout at
+217846d that rebuilt release 1.0's database and applied the ECO, S11 is release 1.1's `signoff run --release`
+on that database, and H2 is `make handoff` with its checks on it. runs/busy_fix.rst records all three. The
+outline, pins and straps come from release 1.0's runs (S8, S9 and H1, recorded in runs/closure.rst), which the
+`frozen` check shows to hold for release 1.1 unchanged.
 
 Outline
 =======
@@ -239,10 +240,11 @@ sign-off configuration of S8. scripts/power_sources.tcl writes these points from
 (`make power-sources`). If the chip's TopMetal2 straps are coarser or lie elsewhere, the feed points must be
 written again for them and the drop analysed again.
 
-The static IR drop in S8 was 0.082% (0.98 mV) on VDD and 0.099% (1.19 mV) on VSS. The block's limit is 3% per rail from its TopMetal1
+The static IR drop in S8 was 0.082% (0.98 mV) on VDD and 0.099% (1.19 mV) on VSS, and S10 gave the same worst
+rail, 0.099% (1.19 mV). The block's limit is 3% per rail from its TopMetal1
 pins to every cell and SRAM pin, as set in *Rutland-CBT specification*, section Power grid. The drop from the
-chip's bumps to these pins falls under the chip's own budget. S8 measured 46.1 mW on the testbench workload at
-the typical corner, 18.1 mW of it in the clock trees.
+chip's bumps to these pins falls under the chip's own budget. S10 measured 46.1 mW on the testbench workload at
+the typical corner, 18.1 mW of it in the clock trees, as S8 did.
 
 Clocks
 ======
@@ -480,7 +482,7 @@ corner's SPEF and Liberty (the standard cells and the SRAM, as named in flow/cor
 constraints. It compares the worst setup and hold slack with sign-off's figures setup_slack_MODE_CORNER_ns and
 hold_slack_MODE_CORNER_ns, and fails on a difference over 5 ps. A missing file or figure, a line of the
 session's output that it does not expect and a loaded net without parasitics also fail. HANDOFF and
-SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report.json. On H1, against S9's
+SIGNOFF_REPORT name other inputs than build/handoff and build/signoff/cbt/report.json. On H2, against S11's
 report (slack in ns):
 
 .. list-table::
@@ -494,33 +496,32 @@ report (slack in ns):
      - OpenSTA hold
    * - func
      - slow
-     - 0.102283
-     - 0.102283
-     - 0.178728
-     - 0.178728
+     - 0.103020
+     - 0.103020
+     - 0.178946
+     - 0.178946
    * - func
      - fast
-     - 2.896638
-     - 2.896445
-     - 0.055878
-     - 0.055878
+     - 2.895455
+     - 2.895349
+     - 0.055870
+     - 0.055870
    * - shift
      - slow
-     - 28.653783
-     - 28.653963
-     - 0.178779
-     - 0.178779
+     - 28.654805
+     - 28.655279
+     - 0.178997
+     - 0.178997
    * - shift
      - fast
-     - 30.113725
-     - 30.113392
-     - 0.055878
-     - 0.055878
+     - 30.114776
+     - 30.115089
+     - 0.055879
+     - 0.055879
 
-The setup differences of up to 0.33 ps are the offsets of the reference pins: the worst setup path starts at
-the input disp_ready in func at fast and at reg_req in shift. Hold agrees exactly. `make handoff-check-refuses`
-passes only if the check fails with the fast SPEF missing and again with each mode timed by the other mode's
-constraints; on H1 it did.
+The setup differences of up to 0.47 ps are the offsets of the reference pins of the port budgets, which sign-off
+picks again in each run. Hold agrees exactly. `make handoff-check-refuses` passes only if the check fails with the
+fast SPEF missing and again with each mode timed by the other mode's constraints; on H2 it did.
 
 `make handoff-model-check` compares each corner's Liberty model with the routed block at that corner, timed with
 the same SPEF in func mode the way write_timing_model times it, without the input driver and without derates.
@@ -530,13 +531,13 @@ including every scan output, at the SDC's load of 20 fF. It fails on a differenc
 table to handoff_check/model/handoff_model_check.txt under the flow's reports. `make
 handoff-model-check-refuses` passes only if the slow model offered as the fast one fails.
 
-On H1 all 330 figures agree within 5 ps: the clock tree paths and every input arc to 0.01 ps, and the clock
-to output to 1.97 ps at most (disp_valid at slow). The minimum clock tree path of clk is the SRAM clock pins,
+On H2 all 330 figures agree within 5 ps: the clock tree paths and every input arc to 0.01 ps, and the clock
+to output to 1.95 ps at most (disp_valid at slow), as on release 1.0's H1 (1.97 ps). The minimum clock tree path of clk is the SRAM clock pins,
 which the tap reaches ahead of the flops (0.984 ns at slow), and the maximum is the latest flop (2.166 ns).
 write_timing_model gives an output the delay of its driver at the whole capacitance of the net, so the RC delay
 of the wire between the driver and the pin is left out. On S4's database this made the models up to 7.4 ps fast
 on three scan outputs driven from 0.9 to 1.6 mm away. Since R3, scan_stitch.tcl puts a buffer beside every scan
-port, and on H1 every scan output agrees within 0.66 ps.
+port, and on H2 every scan output agrees within 0.65 ps.
 
 The models carry no derates, because write_timing_model sets the SDC's derates aside. A top's own derates scale
 the clock tree paths and the clock to output as they scale the block, but the setup and hold arcs are timing
@@ -613,11 +614,10 @@ block flat.
 Open items
 ==========
 
-None in the sign-off: S8 and the release run S9 passed with nothing pending. What the chip team must still
-provide or accept:
+signoff/pending is empty. What the chip team must still provide or accept:
 
 - The DRC deck's extra rule sets were left out of sign-off, as the command does for a release of over 10,000
-  cells; runs/closure.rst says how far a separate run of them got.
-- ``STATUS`` bits 2:0 read 0 for one cycle at each handoff inside post-processing, so software polls twice
-  (*Rutland-CBT interface*).
+  cells; runs/busy_fix.rst says what a separate run of them on the rebuilt release 1.0 GDS found.
+- ``STATUS`` bit 2 rises in the cycle after a window's last word is taken, so a read performed by the core in
+  that one cycle on an idle block still shows bits [2:0] at 0 (*Rutland-CBT interface*).
 - A top that times the block by its Liberty models must allow for the derate margin above on the inputs.

@@ -166,7 +166,42 @@ Runs
      - 0
      - as S8
      - as S8
-
+   * - Release 1.0 rebuild at ce24821 (runs/busy_fix.rst), `make eco`
+     - ce24821
+     - release 1.0's flow to its second ECO round, 3 h 0 min; the base for trying the ECO stage and the extra DRC run
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - extra rule sets run on its GDS (runs/busy_fix.rst)
+     - byte for byte S10's databases
+   * - S10, release 1.1 clean run: `make signoff SIGNOFF_ARGS=--record` (runs/busy_fix.rst)
+     - e313b7a, fast-forwarded to 217846d
+     - clean checkout to release 1.0's database, the busy_fix ECO, full sign-off with --record and the project's scripts: SIGNOFF FAIL on faults alone (the busy_gap copy lacked the case's samples); frozen, equiv and rtl pass
+     - +0.103 (func, slow, extracted; read mux to lane)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - main and wells rules 0 markers, LVS clean
+     - 52,812 placed cells (1 added)
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - 217846d
+     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 26 min
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+   * - S11 and H2, release 1.1: `signoff run --release` on S10's database, `make handoff` and its checks (runs/busy_fix.rst)
+     - 7386818 (S11), a67a274's hand-off scripts (H2)
+     - --release: SIGNOFF PASS, 32 checks with frozen and both faults; hand-off views, handoff-check and handoff-model-check pass, both refusal targets refuse
+     - as S10
+     - as S10
+     - as S10
+     - 0
+     - as S10; extra rule sets on the rebuilt 1.0 GDS: 91 of 272 rule outputs clean, the rest unfinished
+     - as S10
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed
 on stale pending rows (signoff asks that a row under which nothing fails be removed); b1e102f removed them.

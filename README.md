@@ -17,14 +17,18 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 ## Status
 
 Release 1.1 is release 1.0 with one functional ECO, which keeps STATUS busy across the two handoffs inside
-post-processing (see Release 1.1 below). The clean run S10, one `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout with an empty build folder, rebuilt release 1.0's database byte for byte, applied the ECO and ended
-`SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`, with
-`frozen`, `equiv` and `rtl` passed. The one failure was in our configuration: the clean copy of the planted
-fault `busy_gap` lacked the new case's samples (over 1 MB, which a fault's copy of a project over 3 GB leaves
-out), so the case failed with and without the fault. The fault now names that file under `needs`, and passed on
-S10's build. The project's own scripts passed on S10's database. The release run S11 (below) judges the same database with the fixed configuration and the release bars. signoff/pending is empty. The
-figures below are S10's, at 217846d, unless a row says otherwise (runs/busy_fix.rst).
+post-processing (see Release 1.1 below). Its database passed the release sign-off: S11, `signoff run --release`
+at 7386818, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`, with `frozen` and both planted
+faults passed. signoff/pending is empty.
+
+That database comes from the clean run S10, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout with an
+empty build folder at 217846d. It rebuilt release 1.0's database (byte for byte as a separate rebuild from
+release 1.0's files), applied the ECO and ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults;
+not applicable: rebuilt, levels, record`, with `frozen`, `equiv` and `rtl` passed. The one failure was in our
+configuration. The clean copy of the planted fault `busy_gap` lacked the new case's samples (over 1 MB, which a
+fault's copy of a project over 3 GB leaves out), so the case failed with and without the fault. The fault now
+names that file under `needs` (7386818). The project's own scripts passed on S10's database. The figures below
+are S10's, at 217846d, unless a row says otherwise (runs/busy_fix.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -49,9 +53,11 @@ figures below are S10's, at 217846d, unless a row says otherwise (runs/busy_fix.
 | power | reported | 46.1 mW on the workload at typical (clock 18.1 mW) | S10, 217846d |
 | DRC, LVS | clean, no waiver | main and wells rule sets clean, no waiver; LVS clean. The extra rule sets are left out (see Open) | S10, 217846d |
 | coverage | 90% of lines and branches | 97.6% lines, 95.2% branches by the design's own bench | S10, 217846d |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | S10, 217846d |
+| mutants | 85% of 30 drawn, 70% of 20 in control | 27 of 30 (90%), 16 of 20 (80%) | S10, 217846d |
+| hand-off constraints | stand-alone, sign-off's slack within a few ps | within 0.47 ps in func and shift at slow and fast | H2 handoff-check against S11, a67a274 |
+| hand-off Liberty models | agree with the block within a few ps | 330 of 330 figures within 5 ps, worst 1.95 ps | H2 handoff-model-check, a67a274 |
 
-Closed in S10: every check of the command but the planted faults, `frozen` among them (the ports, pins, pin order, outline, placement
+Closed in S10 and S11: every check of the command, `frozen` among them (the ports, pins, pin order, outline, placement
 and clock tree of release 1.0's final database are unchanged). The ECO netlist is proved against the synthesis
 of the patched RTL (`equiv`) and against the RTL (`rtl`). The planted faults fail the bench: the extra read
 stage and release 1.0's RTL under the new STATUS poll (`busy_gap`). The project's own scripts passed on the final
@@ -59,8 +65,13 @@ database: scan shift through all eight chains, the four-state simulation, the ta
 hold report.
 
 Open:
+- No clean `make signoff` of the landed files has passed. S10 ran at 217846d and failed only the planted-fault
+  check, on our configuration; the fix (7386818) changes signoff/cbt.toml alone, and S11 passed on S10's
+  database with it. A second clean run takes about four hours and did not fit in this session.
 - The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for a
-  release of over 10,000 cells. A run with them on the rebuilt release 1.0 GDS is recorded in runs/busy_fix.rst.
+  release of over 10,000 cells. A run with them on six cores on the rebuilt release 1.0 GDS (runs/busy_fix.rst)
+  found the latch-up sets LU.a, LU.d and LU.d1 and the 88 metal extra rules clean (0 markers); the front-end set
+  (179 rules) and LU.c and LU.c1 had written no result when it was stopped at this landing.
 - The STATUS poll case hits each handoff cycle of release 1.0 with exactly one read, and the read at the
   phase-to-resolver handoff is acknowledged 12 cycles before the ping's fourth word. A resolver some 14 cycles
   faster would move that handoff out of the checked reads, and the case would then pass on 1.0's RTL unseen.
@@ -82,12 +93,13 @@ Open:
 - CI runs the flow through placement on release 1.0's RTL, which is what the ECO starts from; the patched RTL is
   synthesised only by `make busy-fix` (outside CI).
 
-Mutant survivors: seven remain and are argued from the code in runs/mutants.rst.
+Mutant survivors: the same seven remain in S10 and are argued from the code in runs/mutants.rst.
 
 ## Release 1.1
 
-Release 1.1 is the commit that records S10's figures in runs/signoff.csv, on top of 217846d's files and the
-`needs` entry of the fault `busy_gap` (runs/busy_fix.rst names it).
+Release 1.1 is commit 7386818 (the repository has no tags). It holds 217846d's files, the `needs` entry of the
+fault `busy_gap` and the figures that S10 recorded in runs/signoff.csv. Later commits change the hand-off
+checks' report paths (a67a274), the README and the records.
 
 What changed, and why: release 1.0 showed STATUS bits [2:0] as 0 for one cycle at each handoff inside a ping's
 post-processing, so a driver that polls once could reprogram the block in the middle of a ping, and the
@@ -97,7 +109,8 @@ sequencer's next search was kept out of those cycles by timing alone (DR16 in *R
 no cell moved or resized and no register added, so the scan chains are release 1.0's.
 
 How release 1.0 stays buildable: rtl/, tb/, tests/, design.json and the flow of release 1.0 are unchanged, so
-`make eco` rebuilds 1.0's final database (S10 reproduced it byte for byte). The RTL change and the new bench case
+`make eco` rebuilds 1.0's final database (S10's equals, byte for byte, a separate rebuild made from release 1.0's
+files at ce24821). The RTL change and the new bench case
 are patches in eco/ (busy_fix.patch, status_poll.patch); `make eco-source` applies them to a copy in
 build/eco_source and writes the new case's data there from the reference model. `make busy-fix` synthesises the
 copy's RTL and runs flow/busy_fix.tcl on 1.0's final database, and signoff/cbt.toml signs off the result
@@ -106,13 +119,17 @@ against eco/design.json, with release 1.0's final database as the `[frozen]` sta
 What was run (runs/busy_fix.rst):
 
 1. `make signoff SIGNOFF_ARGS=--record` (S10), in one clean checkout with an empty build folder:
-   release 1.0's flow to its two ECO rounds, the ECO stage, the full sign-off and the project's scripts.
-2. `signoff run signoff/cbt.toml --release` at the release commit (S11), on S10's database.
-3. `make handoff` and its four checks (H2), on S10's database.
+   release 1.0's flow to its two ECO rounds, the ECO stage, the full sign-off and the project's scripts, in 3 h
+   56 min on 8 threads. Sign-off failed the planted-fault check alone, on our configuration (see Status).
+2. `signoff run signoff/cbt.toml --release` at 7386818 (S11), on S10's database: `SIGNOFF PASS cbt: 32
+   passed; not applicable: rebuilt, levels`.
+3. `make handoff` and its four checks (H2), on S10's database, all passing. The stand-alone constraints gave
+   S11's worst slack within 0.47 ps in both modes at slow and fast, and the Liberty models agreed with the
+   block in 330 of 330 figures within 5 ps (worst 1.95 ps).
 4. The status_poll case on release 1.0's RTL, which fails with two idle reads, one at each handoff, and on 1.1,
    which passes (runs/busy_fix/status_poll_runs.txt).
 
-Left out: the DRC deck's extra rule sets (see Open).
+Left out: the DRC deck's extra rule sets (see Open), and a second clean `make signoff` after the fault's fix.
 
 The chip team takes again the netlist, the SPEF, the Liberty models and the GDS. The LEF, the pins and the
 outline are unchanged, as the `frozen` check shows (doc/integration.rst).
@@ -158,7 +175,7 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 ## Building
 
 `make eco` runs release 1.0's flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two
-ECO rounds, 3 h 4 min on 8 threads in S10). `make busy-fix` adds release 1.1's ECO stage, `make signoff` the full
+ECO rounds, 3 h 5 min on 8 threads in S10). `make busy-fix` adds release 1.1's ECO stage, `make signoff` the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
 hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
 On an existing build, `make busy-fix-stage` runs the ECO stage alone and `make signoff-checks` the sign-off and
