@@ -185,8 +185,8 @@ Runs
      - main and wells rules 0 markers, LVS clean
      - 52,812 placed cells (1 added)
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - 217846d
-     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 26 min
+     - 217846d, and again at a67a274
+     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 26 and 18 min
      - not timed
      - not timed
      - not timed
