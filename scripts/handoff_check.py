@@ -16,9 +16,8 @@ TIMEOUT_S = 1800
 
 def shown(path):
     """A path under the project's root, given from the root, so that reports read the same in every checkout."""
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     path = os.path.abspath(str(path))
-    return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
+    return os.path.relpath(path, PROJECT) if path.startswith(f"{PROJECT}{os.sep}") else path
 
 
 def parse_args():

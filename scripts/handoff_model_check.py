@@ -8,6 +8,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from handoff_check import shown
+
 PROJECT = Path(__file__).resolve().parent.parent
 SESSION = PROJECT / "scripts" / "handoff_model.tcl"
 TIMEOUT_S = 1800
@@ -27,13 +29,6 @@ OUTPUTS = [
     ("reg_ack", "reg_clk"), ("reg_rdata[0]", "reg_clk"), ("reg_rdata[31]", "reg_clk"),
     *[(f"scan_out[{chain}]", "clk") for chain in range(7)], ("scan_out[7]", "reg_clk"),
 ]
-
-
-def shown(path):
-    """A path under the project's root, given from the root, so that reports read the same in every checkout."""
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    path = os.path.abspath(str(path))
-    return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
 
 
 def parse_args():

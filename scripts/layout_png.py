@@ -27,8 +27,8 @@ view.set_config("cell-box-visible", "true")
 markers = []
 boxes = [[float(v) for v in mark.split(",")] for mark in marks.split()] if "marks" in globals() and marks else []
 for x0, y0, x1, y1 in boxes:
+    cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
     for size, width_px in ((max(x1 - x0, y1 - y0) + 2.0, 2), (40.0, 3)):
-        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
         marker = pya.Marker(view)
         marker.set(pya.DBox(cx - size / 2, cy - size / 2, cx + size / 2, cy + size / 2))
         marker.color = 0xff0000
