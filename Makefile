@@ -99,54 +99,25 @@ eco: route
 	  from=$$round; \
 	done
 
-# Release 1.1: functional ECO on release 1.0's final database
-# rtl/, tb/ and tests/ stay as release 1.0, so the rules above rebuild 1.0's database. The RTL and bench changes
-# of 1.1 are patches in eco/, which eco-source applies to a copy in build/eco_source, where it also writes the
-# data of the cases that a patch adds, from the reference model. busy-fix-stage
-# synthesises the patched RTL (sign-off proves the ECO netlist against it), adds the netlist difference to 1.0's
-# final database in flow/busy_fix.tcl and finishes the variant.
-FIX_PATCHES ?= eco/busy_fix.patch eco/status_poll.patch
-FIX_SOURCE := $(BUILD)/eco_source
-FIX := busy_fix
-FIX_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/cbt/$(FIX)
-FIX_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/cbt/$(FIX)
-FINAL_RESULTS := $(FIX_RESULTS)
-.PHONY: eco-source busy-fix busy-fix-stage signoff-checks
+FINAL := $(lastword $(ECO_ROUNDS))
+FINAL_RESULTS := $(ECO_RESULTS)
 
-eco-source:
-	rm -rf $(FIX_SOURCE)
-	mkdir -p $(FIX_SOURCE)
-	cp -r rtl tb tests model $(FIX_SOURCE)
-	for patch in $(FIX_PATCHES); do \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FIX_SOURCE) < $$patch || exit 1; \
-	done
-	for generator in $(FIX_SOURCE)/tests/make_*.py; do \
-	  test ! -f $$generator || python3 $$generator --out $(FIX_SOURCE)/tests/cases || exit 1; \
-	done
-
-busy-fix: eco
-	$(MAKE) --no-print-directory busy-fix-stage
-
-# The ECO stage alone, on an existing 1.0 build
-busy-fix-stage: eco-source
-	rm -rf $(FIX_RESULTS) $(FIX_LOGS)
-	mkdir -p $(FIX_RESULTS) $(FIX_LOGS)
-	$(ORFS) FLOW_VARIANT=$(FIX) VERILOG_FILES="$$(LC_ALL=C ls $(FIX_SOURCE)/rtl/*.sv | tr "\n" " ")" synth
-	ECO_FROM=$(ECO_RESULTS) ECO_RESULTS=$(FIX_RESULTS) \
-	  stdbuf -o L $(OPENROAD) -log $(FIX_LOGS)/busy_fix.log flow/busy_fix.tcl > $(FIX_LOGS)/busy_fix.out 2>&1 \
-	  || { tail -20 $(FIX_LOGS)/busy_fix.log; exit 1; }
-	for stage in 5_route 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(FIX_RESULTS)/$$stage.sdc || exit 1; done
-	$(ORFS) FLOW_VARIANT=$(FIX) do-6_report do-gds
+# Case data that a generator writes at build time, from the reference model
+CASES := $(BUILD)/cases
+.PHONY: cases
+cases:
+	python3 tests/make_status_poll.py --out $(CASES)
 
 # Full sign-off and the project's own checks on the finished design. Every check runs; the first failure
 # sets the exit status. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # signoff-checks judges an existing build without rebuilding it.
-signoff: busy-fix
+.PHONY: signoff-checks
+signoff: cases eco
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	status=0; \
-	signoff run signoff/cbt.toml -D variant=$(FIX) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cbt.toml -D variant=$(FINAL) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-four-state || status=1; \
 	MEASURE_DB=$(FINAL_RESULTS)/6_final.odb $(MAKE) --no-print-directory measure-targets || status=1; \
@@ -156,10 +127,10 @@ signoff-checks:
 # Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist and the constraints. The SPEFs are
 # sign-off's extraction of the final database, and each Liberty model is written from its own.
 HANDOFF := $(BUILD)/handoff
-handoff: busy-fix
+handoff: eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	signoff run signoff/cbt.toml --only parasitics -D variant=$(FIX) --out $(HANDOFF)/extraction
+	signoff run signoff/cbt.toml --only parasitics -D variant=$(FINAL) --out $(HANDOFF)/extraction
 	for corner in typ slow fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_DB=$(FINAL_RESULTS)/6_final.odb \
 	  HANDOFF_SPEF_DIR=$(HANDOFF)/extraction/parasitics \
@@ -321,13 +292,13 @@ scan-shift-refuses:
 	@echo "scan-shift-refuses: refused as expected"
 
 # Four-state simulation
-check-four-state: eco-source
-	scripts/four_state_sim.sh --design eco/design.json --out $(BUILD)/four_state
+check-four-state:
+	scripts/four_state_sim.sh --out $(BUILD)/four_state
 
 # A disp_valid register left unknown after reset must be reported.
-check-four-state-refuses: eco-source
+check-four-state-refuses:
 	mkdir -p $(BUILD)/four_state
-	if scripts/four_state_sim.sh --design eco/design.json --out $(BUILD)/four_state --inject no_reset \
+	if scripts/four_state_sim.sh --out $(BUILD)/four_state --inject no_reset \
 	   > $(BUILD)/four_state/refuse.log; then \
 	  echo "check-four-state-refuses: an unknown disp_valid was accepted"; exit 1; \
 	fi

@@ -28,7 +28,7 @@
     "top": "cbt_tb",
     "files": ["tb/cbt_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "build/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -40,7 +40,8 @@
       "+test=limits",
       "+test=tracking",
       "+test=broadband",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=status_poll +cases=build/cases"
     ]
   },
   "spec": "doc/specification.rst",

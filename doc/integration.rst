@@ -417,9 +417,9 @@ specification*, section SRAM clock tap.
 Hand-off views
 ==============
 
-`make handoff` writes the views into build/handoff/ from the final database (the busy_fix variant). It depends on
-`make busy-fix` and so rebuilds release 1.0's flow and the ECO first. To write the views from an existing build
-without a rebuild, give make `-o busy-fix -o eco -o route -o cts -o place -o floorplan -o synth -o setup`. The target first runs
+`make handoff` writes the views into build/handoff/ from the final database (the last ECO round's variant). It
+depends on `make eco` and so rebuilds the flow first. To write the views from an existing build without a
+rebuild, give make `-o eco -o route -o cts -o place -o floorplan -o synth -o setup`. The target first runs
 sign-off's extraction at the three corners. One OpenROAD session per corner then writes that corner's Liberty
 model and copies its SPEF, because with several corners loaded a fast model would take the slow corner's
 clock-to-output. The typical session also writes the netlist and the LEF.

@@ -1,19 +1,18 @@
 include = ["signoff/cbt.limits.toml", "signoff/cbt.power.toml"]
-# Release 1.1: the patched copy that make eco-source writes (eco/design.json)
-design = "eco/design.json"
+design = "design.json"
 # The deck and the extraction take tens of minutes on a 3.5 mm2 strip of 52,000 cells.
 patience = 4
 
-# busy_fix holds release 1.1, the functional ECO of flow/busy_fix.tcl on release 1.0's final database (eco2,
-# the last round of flow/eco.tcl). -D variant=base -D stage=5_route reads the flow's own routed database.
+# eco2 is the last round of flow/eco.tcl on the routed database. -D variant=base -D stage=5_route reads the
+# flow's own routed database.
 [vars]
-variant = "busy_fix"
+variant = "eco2"
 stage = "6_final"
 
 # Every run sets PDK_ROOT to the run-time kit copy made by scripts/setup_kit.sh,
 # which has no 2048x64 view.
 [files]
-synth = "build/flow/results/ihp-sg13g2/cbt/busy_fix/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/cbt/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/cbt/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/cbt/$variant/6_final.gds"
 
@@ -42,7 +41,7 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 # The 4- and 12-lane blocks, each checked against its own search length and ping period
 [[extra_bench]]
 top = "cbt_tb"
-files = ["build/eco_source/tb/cbt_tb.sv"]
+files = ["tb/cbt_tb.sv"]
 defines = ["CBT_LANES=4"]
 plusargs = ["+test=workload"]
 
@@ -51,22 +50,22 @@ plusargs = ["+test=workload"]
 # mutants still run against 8 lanes here and only coverage sees the 12-lane block.
 [[extra_bench]]
 top = "cbt_tb"
-files = ["build/eco_source/tb/cbt_tb.sv"]
+files = ["tb/cbt_tb.sv"]
 defines = ["CBT_LANES=12"]
 plusargs = ["+test=workload", "+test=lag_window"]
 
-# Faults are planted in rtl/ and reach the bench through the patched copy.
+# The status_poll samples are written at build time and are over 1 MB, which a fault's copy of a project
+# over 3 GB leaves out, so each copy writes its own.
 [[fault]]
 patch = "tests/faults/extra_read_stage.patch"
-build = "make eco-source"
+build = "make cases"
 fails = "bench"
 
-# Release 1.0's RTL with 1.1's bench: the STATUS poll must fail at a handoff. The case's samples are over 1 MB,
-# which a fault's copy of a project over 3 GB leaves out, so the clean copy must be given them.
+# Release 1.0's status logic: the STATUS poll must fail at a handoff.
 [[fault]]
 name = "busy_gap"
-build = "make eco-source FIX_PATCHES=eco/status_poll.patch"
-needs = ["build/eco_source/tests/cases/status_poll/samples.hex"]
+patch = "tests/faults/busy_gap.patch"
+build = "make cases"
 fails = "bench"
 
 [[allow]]
@@ -113,8 +112,8 @@ reason = "rst_n is synchronised on assertion and release by two flops without re
 [decks]
 extra_rules = false
 
-# Release 1.1 adds one gate in front of post_busy on release 1.0's final database.
+# Release 2.0 is placed and routed afresh inside release 1.1's die, rows and pins.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/cbt/eco2/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on release 1.0's final database"
+start = "signoff/cbt_1_1_frame.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps release 1.1's ports, pins, pin order and outline"

@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 make setup
 kit_copy="$PWD/build/pdk"
 
-# Release 1.1's RTL and bench are release 1.0's with the patches in eco/, applied to a copy.
-make eco-source
+# Case data written from the reference model
+make cases
 PDK_ROOT=$kit_copy signoff run signoff/cbt.toml --only lock,design,bench,mutants,coverage
 
 # Reference model self-checks, which end with the 'N passed, N failed' line

@@ -16,6 +16,11 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
+Head is on its way to release 2.0, a re-implementation for lower power with release 1.1's function, pins and
+outline. Release 1.1 is folded into the base: rtl/ holds its RTL, tb/ its bench and tests/make_status_poll.py
+writes its STATUS poll case, so `make signoff` builds one design from rtl/ in one flow, with no ECO on an older
+database. Nothing at head is signed off yet. The figures below are release 1.1's.
+
 Release 1.1 is release 1.0 with one functional ECO, which keeps STATUS busy across the two handoffs inside
 post-processing (see Release 1.1 below). Its database passed the release sign-off: S11, `signoff run --release`
 at 7386818, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`, with `frozen` and both planted
@@ -90,14 +95,15 @@ Open:
   after the constraints, so the reference registers of its port budgets are chosen without parasitics (its
   SRAM figures equal sign-off's); flow/eco.tcl finds the SRAM outputs over their limit by parsing report text.
   Both belong to release 1.0's flow, which must rebuild 1.0's database unchanged.
-- CI runs the flow through placement on release 1.0's RTL, which is what the ECO starts from; the patched RTL is
-  synthesised only by `make busy-fix` (outside CI).
 
 Mutant survivors: the same seven remain in S10 and are argued from the code in runs/mutants.rst.
 
 ## Release 1.1
 
-Release 1.1 is commit 7386818 (the repository has no tags). It holds 217846d's files, the `needs` entry of the
+Release 1.1 is commit 7386818 (the repository has no tags). To rebuild it, check that commit out in a folder
+whose parent's shared/lock holds only signoff/cbt.limits.toml, since the bench now locked is release 1.1's and
+that commit's tb/ is release 1.0's, then run `make signoff` there. The same holds for release 1.0 (0a1f763).
+Release 1.1 holds 217846d's files, the `needs` entry of the
 fault `busy_gap` and the figures that S10 recorded in runs/signoff.csv. Later commits change the hand-off
 checks' report paths (a67a274), the README and the records.
 
@@ -108,13 +114,9 @@ sequencer's next search was kept out of those cycles by timing alone (DR16 in *R
 (``busy_fix_or``) between release 1.0's post_busy gate and its three loads, on fill sites beside them, with
 no cell moved or resized and no register added, so the scan chains are release 1.0's.
 
-How release 1.0 stays buildable: rtl/, tb/, tests/, design.json and the flow of release 1.0 are unchanged, so
-`make eco` rebuilds 1.0's final database (S10's equals, byte for byte, a separate rebuild made from release 1.0's
-files at ce24821). The RTL change and the new bench case
-are patches in eco/ (busy_fix.patch, status_poll.patch); `make eco-source` applies them to a copy in
-build/eco_source and writes the new case's data there from the reference model. `make busy-fix` synthesises the
-copy's RTL and runs flow/busy_fix.tcl on 1.0's final database, and signoff/cbt.toml signs off the result
-against eco/design.json, with release 1.0's final database as the `[frozen]` start.
+At release 1.1, rtl/, tb/, tests/, design.json and the flow of release 1.0 were unchanged, and the RTL change
+and the new bench case were patches applied to a copy, with release 1.0's final database as the `[frozen]`
+start. Head has folded them in (see Status).
 
 What was run (runs/busy_fix.rst):
 
@@ -144,7 +146,7 @@ Where the delivered items are:
 | constraints by mode | build/handoff/cbt_func.sdc and cbt_shift.sdc (stand-alone); flow/cbt.sdc (the flow's) |
 | setup script | scripts/setup_kit.sh (`make setup`), which drops every 2048x64 view from the run-time kit copy |
 | flow library | flow/ (Tcl) and the Makefile |
-| ECO of release 1.1 | eco/ (patches and design description), flow/busy_fix.tcl |
+| start of the `frozen` check | signoff/cbt_1_1_frame.def (die, rows and pins of release 1.1), written by scripts/frame_def.tcl |
 | run records | runs/ (runs.rst, closure.rst, busy_fix.rst, excerpts in runs/closure/ and runs/busy_fix/, signoff.csv) |
 | integration notes, interface, specification | doc/integration.rst, doc/interface.rst, doc/specification.rst |
 
@@ -157,29 +159,28 @@ recorded in runs/signoff.csv. Its sign-off (S8, S9) and hand-off views (H1) are 
 
 The project needs the machine's `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS
 signs off. It also uses OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys 0.69 with `read_slang`,
-Verilator 5, Icarus Verilog 13, KLayout (layout pictures), Python 3.11 with NumPy, GNU patch (`make
-eco-source`), and the IHP SG13G2 PDK in
-`$PDK_ROOT`. `make setup` builds a run-time copy of the PDK and of the flow's platform without any 2048x64 view,
+Verilator 5, Icarus Verilog 13, KLayout (layout pictures), Python 3.11 with NumPy, GNU patch (the planted
+faults), and the IHP SG13G2 PDK in `$PDK_ROOT`. `make setup` builds a run-time copy of the PDK and of the flow's platform without any 2048x64 view,
 and every flow step and sign-off run reads that copy.
 
 ## Test command
 
     bash tests/run_ci.sh
 
-It builds the run-time kit copy and the patched copy of release 1.1 (`make eco-source`), runs `signoff run
-signoff/cbt.toml --only lock,design,bench,mutants,coverage` on it and the model's self-checks, runs the flow
+It builds the run-time kit copy and the STATUS poll case (`make cases`), runs `signoff run
+signoff/cbt.toml --only lock,design,bench,mutants,coverage` and the model's self-checks, runs the flow
 through placement (`make ci-flow`: synthesis, floorplan, grid, scan, placement, the supply check, the floorplan
 and scan check and the setup script's refusal), then `signoff run --early` on the placed database and the
 four-state simulation. `.ci/run` installs what it needs and calls it.
 
 ## Building
 
-`make eco` runs release 1.0's flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two
-ECO rounds, 3 h 5 min on 8 threads in S10). `make busy-fix` adds release 1.1's ECO stage, `make signoff` the full
+`make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two scripted
+ECO rounds on the routed database, 3 h 5 min on 8 threads for release 1.0 in S10). `make signoff` adds the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
 hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
-On an existing build, `make busy-fix-stage` runs the ECO stage alone and `make signoff-checks` the sign-off and
-the scripts alone. Other targets: `eco-source`, `check-floorplan`, `scan-shift`, `check-four-state`,
+On an existing build, `make signoff-checks` runs the sign-off and the scripts alone. Other targets: `cases`,
+`check-floorplan`, `scan-shift`, `check-four-state`,
 `measure-targets`, `sram-hold`, `power-sources`, `report-place-timing`, `worst-paths`, `handoff-check`,
 `handoff-model-check` and `layout-png` (PNG_MARK rings cells), each with a `-refuses` target that shows it
 failing on a bad input where one exists. The sign-off run needs about 30 minutes, mostly DRC and LVS;
