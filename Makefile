@@ -345,9 +345,12 @@ layout-png:
 	  -rd marks="$$(cat $(BUILD)/pictures/$(PNG_NAME).def.marks)" -rd window="$(PNG_WINDOW)"
 	@echo "layout-png: $(BUILD)/pictures/$(PNG_NAME).png"
 
+# Slack at placement, or at PLACE_TIMING_STAGE (4_cts) with the built tree, and every clock gate enable
+PLACE_TIMING_STAGE ?= 3_place
 report-place-timing:
-	$(OPENROAD) -log $(LOGS)/place_timing.log flow/report_place_timing.tcl > /dev/null
-	cat $(REPORTS)/place_timing_func_slow.txt
+	PLACE_TIMING_STAGE=$(PLACE_TIMING_STAGE) \
+	  $(OPENROAD) -log $(LOGS)/place_timing_$(PLACE_TIMING_STAGE).log flow/report_place_timing.tcl > /dev/null
+	cat $(REPORTS)/$(if $(filter 3_place,$(PLACE_TIMING_STAGE)),place,$(PLACE_TIMING_STAGE))_timing_func_slow.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -1,4 +1,4 @@
-# Die and core from the synthesised area
+# Die and core of release 1.1, with the synthesised area against them
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,28 +15,31 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + $area}]
   }
 }
-set core_target [expr {($logic_area + $macro_area) * 100.0 / $::env(TARGET_UTILIZATION)}]
+
+# Outline
+# Release 2.0 keeps release 1.1's die, which sign-off's frozen check compares with the frame DEF. Release 1.1
+# sized it from its synthesised area at 53% (4:1, a whole number of rows); the frame holds the result.
+set frame_file [open $::env(FLOW_DIR)/../signoff/cbt_1_1_frame.def]
+set frame [read $frame_file]
+close $frame_file
+if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $frame -> frame_dbu]
+    || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $frame -> die_x die_y]} {
+  error "floorplan_size: no units or die area in the frame DEF"
+}
+set die_width [expr {double($die_x) / $frame_dbu}]
+set die_height [expr {double($die_y) / $frame_dbu}]
 
 # The margins are whole numbers of sites (x) and of rows and Metal1 tracks (y), so rows and tracks line up
-# with the die origin. The die is 4:1, and the core height is a whole number of rows.
+# with the die origin.
 set margin_x 10.08
 set margin_y 11.34
 set row_height 3.78
-set site_width 0.48
-set best_error inf
-set rows [expr {int(sqrt($core_target / 4.0) / $row_height) - 5}]
-for {set step 0} {$step < 20} {incr step} {
-  set core_height [expr {($rows + $step) * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set die_width [expr {ceil(4.0 * $die_height / $site_width) * $site_width}]
-  set core_width [expr {$die_width - 2 * $margin_x}]
-  set error [expr {abs($core_width * $core_height - $core_target)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set size [list $die_width $die_height $core_width $core_height]
-  }
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set rows [expr {$core_height / $row_height}]
+if {abs($rows - round($rows)) > 1e-6} {
+  error "floorplan_size: core height $core_height um is not a whole number of rows"
 }
-lassign $size die_width die_height core_width core_height
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
