@@ -6,7 +6,8 @@ The plan was reviewed against the statement of work before any design work, by w
 and recomputing its budgets. Eleven faults were shown (DR1 to DR11). The changes that followed (the programmable
 broadband lag, the snapshot at search start and the reset handling of the register port) were reviewed the same
 way and gave four more (DR12 to DR15). DR16 was found in the interface check after release 1.0 and is fixed in
-release 1.1 by a functional ECO. Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
+release 1.1 by a functional ECO. The plan for release 2.0 (power recovery with release 1.1's function, pins and
+outline) was reviewed the same way and gave five more (PR1 to PR5). Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
 interface*. The bench runs named below are runs of the top-level testbench.
 
 .. list-table::
@@ -135,6 +136,50 @@ interface*. The bench runs named below are runs of the top-level testbench.
        1.0's layout by the ECO in flow/busy_fix.tcl.
      - Bench run status_poll (fails on release 1.0's RTL, planted as fault busy_gap) and the post-processing
        busy assertion
+   * - PR1
+     - A new gate on the status group whose enable is one cycle late moves a STATUS busy edge by a cycle.
+       ``equiv`` and ``rtl`` compare release 2.0's netlist with its own RTL and pass, and the status poll case
+       reads each handoff once, so it can miss the moved edge.
+     - high
+     - Only exact enables. Release 2.0's final netlist is also proved against release 1.1's RTL, with clock
+       gates proved as enables, and any register that differs is listed with the reason its value is never
+       seen.
+     - Scratch sign-off run of ``rtl`` and ``equiv`` against release 1.1's RTL on release 2.0's final netlist
+   * - PR2
+     - A gate judged at placement with sign-off's power check fails, because that check needs a routed and
+       extracted database. A plain ``report_power`` clocks every gated register at the constraint's rate, so no
+       gate shows a saving. A longer ping lowers the power at the same energy, and the ping bound leaves 954
+       cycles.
+     - high
+     - A project estimate from a netlist simulation of the locked workload, calibrated once against release
+       1.1's 46.07 mW and labelled an estimate. Energy is a target too, and the ping and latency cycles stay
+       release 1.1's.
+     - Calibration line in the power record, and ``workload_energy_nj`` and the bench cycles in the README's
+       target table
+   * - PR3
+     - A gate for a bank read register near a strip end takes its enable and ``scan_en`` across 1.5 to 1.9 mm,
+       timed at the gate's early clock pin, and the worst such check has +0.119 ns. Operand isolation would put a
+       gate on the +0.103 ns worst path for about 5% of idle lane cycles.
+     - medium
+     - Every enable is launched from a register of the same unit one cycle ahead, and no logic goes between
+       the operand registers and the multipliers. SCE and GATE slack is reported at placement.
+     - Placed-timing report of every SCE and GATE pin (``make report-place-timing``)
+   * - PR4
+     - A shallower tree or smaller clock buffers shorten the 2.08 to 2.40 ns insertion that the SRAM clock taps
+       lead by about 1.0 ns. A_ADDR and A_DIN need up to 1.14 ns of hold at slow, so hold buffers on 608 inputs
+       would follow inside a fixed outline.
+     - medium
+     - The SRAM clock advance and an A_CLK slew of at most 0.35 ns are hard limits on any tree change, and a new
+       tree structure goes through this review first.
+     - ``make sram-hold`` at both corners after the clock tree and in the final run
+   * - PR5
+     - A clean run of release 1.1's commit beside the new lock fails ``lock`` after four hours, because that
+       commit's tb/ is release 1.0's bench. An extra-rule DRC run at 12 threads leaves ten cores idle, since the
+       command runs at most four KLayout jobs on a die this size.
+     - low
+     - Release 1.1 is rebuilt under a parent lock that holds only the limits, and the extra-rule run uses
+       ``-j 5`` beside one other run.
+     - Verdict of the release 1.1 clean run, and the extra-rule run's record
 
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)

@@ -477,10 +477,69 @@ Every clock gate is a ``cbt_clock_gate`` around ``sg13g2_slgcp_1``, whose SCE pi
 shift opens them all. The gates are:
 
 - one per lane, open from the first read of pass 0 to at least eight cycles after the last short-pass read,
-- one on each of the writer's two data registers, open for an accepted or stored word,
+- three in the writer, on the word register, the write register and the write data, each open for the word
+  that moves into it,
 - one on the configuration registers and snapshot, open for a register write or the snapshot,
 - one on the per-beam result registers, open when a ping's fourth word is accepted,
 - one in each post-processing unit, open while that unit works.
+
+Release 2.0 adds the gates below on registers that release 1.1 clocked in every cycle but loaded rarely. Each gate
+closes only in cycles where its registers would load their own value, or where nothing reads them before their
+next load, so the ports, STATUS and every register read behave exactly as in release 1.1. Every enable is launched
+one cycle ahead by a flop of the unit that owns the gate, either directly or through one small gate of that
+unit's flops. Shift opens these gates through SCE like all the others, and the bank and the read mux have a
+``scan_en`` input for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 16 36
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers gated
+     - Why the enable is exact
+   * - ``cbt_bank``, each of the 8 banks
+     - ``u_dout_gate``
+     - ``read_pending_q``
+     - ``dout_q``, 64 flops a bank
+     - The word reaches the row OR only through the AND with ``sel_q``, and ``sel_q`` is ``read_pending_q`` one
+       cycle later. ``sel_q`` is therefore high only after an edge at which ``dout_q`` was loaded, and a stale
+       word is never passed on.
+   * - ``cbt_lane``, each lane
+     - ``u_dump_gate``, clocked from the lane gate's output
+     - ``dump_q``
+     - ``result_i``, ``result_q``, 52 flops a lane
+     - The result registers loaded only when ``dump_q`` was high. Because the gate hangs behind the lane gate, it
+       is closed whenever the lane is.
+   * - ``cbt_read_mux``
+     - ``u_cur_gate``
+     - ``tag_d3.ld_cur``
+     - ``op_cur``, 64 flops
+     - The register held whenever the flag was low. The gate replaces that hold mux, so the bank-to-operand path
+       loses a mux and nothing is added between the operand registers and the lane multipliers.
+   * - ``cbt_read_mux``
+     - ``u_prev_gate``
+     - ``tag_d3.ld_prev``
+     - ``op_prev[0]`` to ``op_prev[S-1]``, 128 flops at eight lanes
+     - The previous word and the lag delay line behind it moved only when the flag was high.
+   * - ``cbt_regs``
+     - ``u_hold_gate``
+     - ``req_seen & !ack_level``, from the request synchroniser's second stage and the acknowledge level
+     - ``rdata_hold``, 32 flops
+     - ``rdata_hold`` loads only on an access, which is this condition qualified by both core reset phases. The
+       reset phases come from ``u_core_reset`` and stay in the register's hold condition, so the gate is open
+       for every load.
+
+At eight lanes this is 19 gates over 1,152 flops. Three groups that also toggle rarely stay on the free clock. The
+bank request registers (``addr_q`` and the three enables) load from the writer and the sequencer across the
+strip, and no register of the bank knows a request a cycle ahead. In ``cbt_regs``, DROP_COUNT, LOST_COUNT,
+PING_COUNT and the tracked centre (``tracked``) load on pulses from other units (``window_drop`` from the writer,
+``cfg_copy`` from the sequencer, ``lost``, ``ping_done`` and ``track_update`` from the resolver). Registering such
+a pulse inside ``cbt_regs`` would move the load by one cycle, and a register read could see that. The
+sequencer's pass base (``prev_base``, 14 flops) has no flop that knows its load a cycle ahead, and a new one
+registered from the next-state logic would save too little to be worth a register that only an invariant keeps
+right.
 
 Planned size
 ============
@@ -702,6 +761,25 @@ The static IR drop must stay below 3% per rail from the TopMetal1 pins to every 
 has one level, so this limit is the block's own and nothing of it is shared out between levels. The analysis
 feeds the supply only where the chip's TopMetal2 straps will cross the TopMetal1 pins, at the pitch given in
 *Rutland-CBT integration notes*, section Supply.
+
+Clock tree
+==========
+
+The register tree of ``clk`` is built by the flow's tree builder from the centre of the strip, with leaf
+clusters of eight sinks, the fanout limit of the cell library. Trunk repeaters stand every 200 um and are
+``sg13g2_buf_8``, and every leaf driver is an ``sg13g2_buf_4``. A clock gate is a sink of the tree above it and
+the root of its own branch, so a closed gate stops every buffer below it.
+
+Release 1.1 used the builder's own choice, ``sg13g2_buf_16`` for every buffer with a repeater every 100 um. Its
+tree held 1,372 of them and drew 18.1 mW of the block's 46.07 mW on the workload (sign-off run S10). On release
+1.1's placement, the smaller tree cut the clock group of a plain ``report_power`` (slow corner, every clock at
+its constraint's rate) from 17.1 to 7.8 mW, with the same worst slack before repair (-0.22 against -0.24 ns).
+Its latest leaf arrives at 2.23 ns instead of 2.42 ns.
+
+The shorter insertion takes from the SRAM clock advance (SRAM clock tap below), so the tap's root and row
+drivers are ``sg13g2_buf_16``. On the same placement, before repair and with placement parasitics, the mean
+register leaf then arrived 0.87 ns after the A_CLK pins, against 0.92 ns with release 1.1's tree and taps, and the
+A_CLK slew stayed at 0.044 ns. These are trial figures from scratch runs on release 1.1's placed database.
 
 SRAM clock tap
 ==============

@@ -238,6 +238,7 @@ module cbt #(
   ) u_bank_0_0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -254,6 +255,7 @@ module cbt #(
   ) u_bank_0_1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -270,6 +272,7 @@ module cbt #(
   ) u_bank_0_2 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -286,6 +289,7 @@ module cbt #(
   ) u_bank_0_3 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -303,6 +307,7 @@ module cbt #(
   ) u_bank_1_0 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -319,6 +324,7 @@ module cbt #(
   ) u_bank_1_1 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -335,6 +341,7 @@ module cbt #(
   ) u_bank_1_2 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -351,6 +358,7 @@ module cbt #(
   ) u_bank_1_3 (
     .clk      (clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_buffer (wr_buffer),
     .wr_addr  (wr_addr),
@@ -367,6 +375,7 @@ module cbt #(
   ) u_read_mux (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .bank_data0        (bank_data0),
     .bank_sel0         (bank_sel0),
     .bank_data1        (bank_data1),

@@ -8,6 +8,7 @@ module cbt_bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic        wr_buffer,
   input  logic [10:0] wr_addr,
@@ -26,6 +27,7 @@ module cbt_bank #(
   logic        ren_q;
   logic        read_pending_q;
   logic [63:0] sram_dout;
+  logic        dout_clk;
   logic [63:0] dout_q;
   logic        sel_q;
 
@@ -64,12 +66,27 @@ module cbt_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending_q <= 1'b0;
-      dout_q <= 64'd0;
       sel_q <= 1'b0;
     end else begin
       read_pending_q <= ren_q;
-      dout_q <= sram_dout;
       sel_q <= read_pending_q;
+    end
+  end
+
+  // The word is only clocked in when a read is pending. A word left over from an older read stays in dout_q,
+  // but sel_q is low whenever dout_q was not loaded on the same edge, so the AND below never passes it.
+  cbt_clock_gate u_dout_gate (
+    .clk     (clk),
+    .enable  (read_pending_q),
+    .scan_en (scan_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_q <= 64'd0;
+    end else begin
+      dout_q <= sram_dout;
     end
   end
 

@@ -39,6 +39,7 @@ module cbt_lane #(
   logic signed [25:0] acc_i;
   logic signed [25:0] acc_q;
   logic               dump_q;
+  logic               result_clk;
 
   cbt_clock_gate u_clock_gate (
     .clk     (clk),
@@ -74,14 +75,12 @@ module cbt_lane #(
     end
   end
 
-  // Accumulate and dump
+  // Accumulate
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       acc_i <= 26'sd0;
       acc_q <= 26'sd0;
       dump_q <= 1'b0;
-      result_i <= 26'sd0;
-      result_q <= 26'sd0;
     end else begin
       if (enable_q & first_q) begin
         acc_i <= 26'(product_i);
@@ -92,11 +91,25 @@ module cbt_lane #(
       end
 
       dump_q <= enable_q & last_q;
+    end
+  end
 
-      if (dump_q) begin
-        result_i <= acc_i;
-        result_q <= acc_q;
-      end
+  // Dump
+  // This gate hangs off gclk rather than clk, so it is closed whenever the lane gate is.
+  cbt_clock_gate u_dump_gate (
+    .clk     (gclk),
+    .enable  (dump_q),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_i <= 26'sd0;
+      result_q <= 26'sd0;
+    end else begin
+      result_i <= acc_i;
+      result_q <= acc_q;
     end
   end
 

@@ -8,6 +8,7 @@ module cbt_read_mux #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [63:0] bank_data0 [4],
   input  logic [3:0]  bank_sel0,
   input  logic [63:0] bank_data1 [4],
@@ -59,6 +60,8 @@ module cbt_read_mux #(
   logic [3:0]  sel_prev;
   logic [3:0]  expect_cur;
   logic [3:0]  expect_prev;
+  logic        cur_clk;
+  logic        prev_clk;
   logic [2:0]  done_pipe;
   logic [2:0]  short_pipe;
 
@@ -101,12 +104,46 @@ module cbt_read_mux #(
   assign expect_prev = tag_d3.prev_valid ? 4'b0001 << tag_d3.prev_bank : 4'b0000;
 
   // Operand registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The load flags gate the clocks of the operand registers instead of a hold mux in front of them, so the
+  // bank-to-operand path keeps only the row OR and the 2:1 swap.
+  cbt_clock_gate u_cur_gate (
+    .clk     (clk),
+    .enable  (tag_d3.ld_cur),
+    .scan_en (scan_en),
+    .gclk    (cur_clk)
+  );
+
+  cbt_clock_gate u_prev_gate (
+    .clk     (clk),
+    .enable  (tag_d3.ld_prev),
+    .scan_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge cur_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_cur <= 64'd0;
+    end else begin
+      op_cur <= tag_d3.cur_from_1 ? row1 : row0;
+    end
+  end
+
+  always_ff @(posedge prev_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 0; k < SLOTS; k++) begin
         op_prev[k] <= 64'd0;
       end
+    end else begin
+      op_prev[0] <= tag_d3.prev_from_1 ? row1 : row0;
+      for (int k = 1; k < SLOTS; k++) begin
+        op_prev[k] <= op_prev[k - 1];
+      end
+    end
+  end
+
+  // Accumulate strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       op_acc_en <= 1'b0;
       op_acc_first <= 1'b0;
       op_acc_last <= 1'b0;
@@ -114,17 +151,6 @@ module cbt_read_mux #(
     end else begin
       assert (sel_cur == expect_cur && sel_prev == expect_prev)
         else $error("bank select does not match the read issued three cycles earlier");
-
-      if (tag_d3.ld_cur) begin
-        op_cur <= tag_d3.cur_from_1 ? row1 : row0;
-      end
-
-      if (tag_d3.ld_prev) begin
-        op_prev[0] <= tag_d3.prev_from_1 ? row1 : row0;
-        for (int k = 1; k < SLOTS; k++) begin
-          op_prev[k] <= op_prev[k - 1];
-        end
-      end
 
       op_acc_en <= tag_d3.acc_en;
       op_acc_first <= tag_d3.acc_first;

@@ -75,6 +75,7 @@ module cbt_regs #(
 
   logic        req_seen;
   logic        access;
+  logic        hold_clk;
   logic        write;
   logic        write_control;
   logic        write_start;
@@ -130,12 +131,28 @@ module cbt_regs #(
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       ack_level <= 1'b0;
-      rdata_hold <= 32'd0;
     end else if (access) begin
       ack_level <= 1'b1;
-      rdata_hold <= bundle_we ? 32'd0 : read_value;
     end else if (!req_seen) begin
       ack_level <= 1'b0;
+    end
+  end
+
+  // Read data hold
+  // The gate opens on a new request alone. The core reset terms of access come from u_core_reset, and in test
+  // mode straight from rst_n, so they are kept out of the enable and stay in the hold condition below.
+  cbt_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (req_seen & !ack_level),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      rdata_hold <= 32'd0;
+    end else if (access) begin
+      rdata_hold <= bundle_we ? 32'd0 : read_value;
     end
   end
 
