@@ -52,8 +52,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_check.tcl
 # Clock tree
 # The constraints are read again once the tree is built, so that port budgets follow it, and timing is
 # repaired after that in cts_post.tcl.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Trunk repeaters every 200 um as sg13g2_buf_8 and leaf drivers as sg13g2_buf_4, for clusters of eight sinks
+# (the Liberty fanout limit). The stock choice of sg13g2_buf_16 every 100 um drew about twice the clock power
+# for the same skew (specification, section Clock tree).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 \
+	-sink_clustering_size 8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+	-sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

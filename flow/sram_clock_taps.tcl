@@ -2,17 +2,17 @@
 # A buffered trunk from the clk port reaches the banks in four levels: a root at the centre of the strip,
 # one driver for each row at its pin gap, one for each pair of banks, and one beside each bank's clock
 # pin. The register tree is deeper, so the banks see the edge about 1.0 ns before the register leaves.
-global sram_clock_pins block master
+# The root and row drivers are sg13g2_buf_16, which keeps that lead with the register tree's smaller buffers.
+global sram_clock_pins block
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster sg13g2_buf_8]
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-proc add_clock_buffer {name x y input} {
-  global block master
-  set inst [odb::dbInst_create $block $master ${name}_buffer]
+proc add_clock_buffer {name x y input {cell sg13g2_buf_8}} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -33,11 +33,11 @@ foreach pin $sram_clock_pins {
 # Root, rows, pairs and banks
 # Row drivers and bank buffers stand 15 um into the channel from the row's pin edge, clear of the halo.
 set offset [expr {15 * $dbu}]
-set root [add_clock_buffer sram_clk_root $centre_x $centre_y [$block findNet clk]]
+set root [add_clock_buffer sram_clk_root $centre_x $centre_y [$block findNet clk] sg13g2_buf_16]
 foreach row {0 1} {
   set edge_y [lindex [dict get $taps_by_pair [list $row 0]] 0 2]
   set y [expr {$row == 0 ? $edge_y - $offset : $edge_y + $offset}]
-  set row_net [add_clock_buffer sram_clk_row$row $centre_x $y $root]
+  set row_net [add_clock_buffer sram_clk_row$row $centre_x $y $root sg13g2_buf_16]
   foreach pair {0 1} {
     set taps [dict get $taps_by_pair [list $row $pair]]
     set pair_x [expr {([lindex $taps 0 1] + [lindex $taps 1 1]) / 2}]
