@@ -124,6 +124,20 @@ signoff-checks:
 	$(MAKE) --no-print-directory sram-hold || status=1; \
 	exit $$status
 
+# Proof of the final netlist against release 1.1's RTL, the rtl/ of the fold commit, taken out of git. Its
+# synthesis in the variant release_1_1 is what equiv compares with.
+RELEASE_1_1_COMMIT := 3c11806
+RELEASE_1_1 := $(BUILD)/release_1_1
+.PHONY: release-1-1-rtl release-1-1-proof
+release-1-1-rtl: setup
+	rm -rf $(RELEASE_1_1)
+	mkdir -p $(RELEASE_1_1)
+	git archive $(RELEASE_1_1_COMMIT) rtl | tar -x -C $(RELEASE_1_1)
+	$(ORFS) FLOW_VARIANT=release_1_1 VERILOG_FILES="$$(LC_ALL=C ls $(RELEASE_1_1)/rtl/*.sv | tr "\n" " ")" synth
+
+release-1-1-proof: release-1-1-rtl
+	signoff run signoff/cbt_1_1_proof.toml --only rtl,equiv -D variant=$(FINAL) --out $(RELEASE_1_1)/signoff
+
 # Hand-off views: GDS, LEF, Liberty and SPEF at three corners, netlist and the constraints. The SPEFs are
 # sign-off's extraction of the final database, and each Liberty model is written from its own.
 HANDOFF := $(BUILD)/handoff
