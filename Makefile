@@ -341,6 +341,34 @@ power-sources:
 	POWER_DB=$(RESULTS)/2_floorplan.odb POWER_SOURCES=signoff/cbt.power.toml \
 	  $(OPENROAD) scripts/power_sources.tcl
 
+# Power estimate of a flow stage from a netlist simulation of the workload, typical corner, func mode.
+# POWER_SPEF replaces the placement estimate of the parasitics. POWER_SIM_FROM takes the activity of an
+# earlier run on the same netlist.
+POWER_DB ?= $(RESULTS)/4_cts.odb
+POWER_SPEF ?=
+POWER_NAME ?= $(basename $(notdir $(POWER_DB)))
+POWER_OUT ?= $(BUILD)/power_estimate/$(POWER_NAME)
+POWER_SIM_FROM ?=
+.PHONY: power-estimate power-estimate-refuses power-table-signoff
+power-estimate:
+	scripts/power_estimate.sh --db $(POWER_DB) --out $(POWER_OUT) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  $(if $(POWER_SIM_FROM),--sim-from $(POWER_SIM_FROM))
+
+# A missing database must stop the estimate.
+power-estimate-refuses:
+	mkdir -p $(BUILD)/power_estimate
+	if scripts/power_estimate.sh --db $(BUILD)/power_estimate/missing.odb --out $(BUILD)/power_estimate/refuses \
+	   > $(BUILD)/power_estimate/refuses.log 2>&1; then \
+	  echo "power-estimate-refuses: a missing database was accepted"; exit 1; \
+	fi
+	grep 'power_estimate: FAIL, missing or empty .*/missing.odb' $(BUILD)/power_estimate/refuses.log
+	@echo "power-estimate-refuses: refused as expected"
+
+# Sign-off's own per-instance power by class and unit
+POWER_SIGNOFF_TABLE ?= $(BUILD)/signoff/cbt/power/instances.tsv
+power-table-signoff:
+	python3 scripts/power_table.py signoff --instances $(POWER_SIGNOFF_TABLE)
+
 # Layout picture of a flow stage, drawn from its DEF, with PNG_MARK's cells ringed in red
 PNG_STAGE := 3_place
 PNG_RESULTS ?= $(RESULTS)

@@ -7,7 +7,8 @@ and recomputing its budgets. Eleven faults were shown (DR1 to DR11). The changes
 broadband lag, the snapshot at search start and the reset handling of the register port) were reviewed the same
 way and gave four more (DR12 to DR15). DR16 was found in the interface check after release 1.0 and is fixed in
 release 1.1 by a functional ECO. The plan for release 2.0 (power recovery with release 1.1's function, pins and
-outline) was reviewed the same way and gave five more (PR1 to PR5). Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
+outline) was reviewed the same way and gave five more (PR1 to PR5). Its clock tree and gates were reviewed again
+once they were planned, which gave TR1 to TR3. Every fix is part of *Rutland-CBT specification* and *Rutland-CBT
 interface*. The bench runs named below are runs of the top-level testbench.
 
 .. list-table::
@@ -181,6 +182,34 @@ interface*. The bench runs named below are runs of the top-level testbench.
        ``-j 5`` beside one other run.
      - Verdict of the release 1.1 clean run, and the extra-rule run's record
 
+   * - TR1
+     - If the tree builder treats a new gate as one more leaf, the gate's registers lag the free leaves by the
+       gate and one more buffer (about 0.7 ns at slow, 1.05 ns for a bank output gate spread along 800 um of
+       data pins). The operand path out of the bank output registers then loses about 0.37 ns.
+     - high
+     - The builder balances through every gate, taking each gate's branch delay as the gate's insertion delay.
+       The branches are measured after the tree is built.
+     - Register clock arrival by branch in ``make report-place-timing PLACE_TIMING_STAGE=4_cts``. On release
+       2.0's first tree every gated branch's mean lay within -0.37 and +0.10 ns of the free leaves (release
+       1.1: -0.13 and +0.02 ns).
+   * - TR2
+     - The lane result registers behind their second gate load the accumulator at the edge at which it reloads.
+       At fast their clock lags by about 0.27 ns against a minimum clock-to-output of 0.13 ns, so hold fails on
+       416 flops, and shift hops from free flops into the bank output registers fail the same way.
+     - medium
+     - The same balancing, and hold repair at both corners in both modes, with the hold buffers counted
+       against the power they cost.
+     - Hold at fast in sign-off's func and shift modes, and the hold buffer count of each run in the power
+       record
+   * - TR3
+     - The SRAM clock advance is taken against the mean register leaf of each bank. With 64 of a bank's 78
+       flops behind the output gate, that mean moves with the gate, while the request registers that launch
+       A_ADDR and the enables can sit elsewhere, so the figure can read well above the hold that the inputs
+       really have.
+     - medium
+     - SRAM input hold is judged on the hold slack of every SRAM input at both corners, which does not depend on
+       which leaves the advance is taken against.
+     - ``make sram-hold`` at both corners on the routed database
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)
 changes DR5's rule from a write since the last window's end to a write since the last copy.

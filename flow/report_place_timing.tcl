@@ -52,3 +52,62 @@ foreach row [lsort -real -index 0 $gate_rows] {
   puts $report_file [format "%8.3f  %s" {*}$row]
 }
 close $report_file
+
+# Leaf arrival by gate
+# With a built tree, each register's clock is traced back to the clock gate that drives its branch, or to the
+# free tree, and the branches' arrivals are compared with the free leaves. A gate whose leaves arrive late
+# costs setup on paths out of them and hold on paths into them.
+if {$stage ne "3_place"} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clock_pin [sta::sta_to_db_pin $pin]
+    set master [[[$clock_pin getInst] getMaster] getName]
+    if {![string match sg13g2_*dfrbp* $master]} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set branch free
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        set branch [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "report_place_timing: no driver on clock net [$net getName]"
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[string match sg13g2_slgcp* $driver_master] || [string match sg13g2_lgcp* $driver_master]} {
+        set branch [$driver_inst getName]
+        break
+      }
+      set input [$driver_inst findITerm A]
+      if {$input eq "NULL"} {
+        error "report_place_timing: clock path through $driver_master at [$driver_inst getName]"
+      }
+      set net [$input getNet]
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double -strict $arrival]} {
+      continue
+    }
+    dict lappend branches $branch $arrival
+  }
+  set free_mean 0.0
+  foreach {name arrivals} $branches {
+    if {$name eq "clk"} {
+      set free_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  set report_file [open $report a]
+  puts $report_file "\nRegister clock arrival by branch (ns), mean of the free clk leaves [format %.3f $free_mean]"
+  puts $report_file [format "%-48s %6s %7s %7s %7s %9s" branch leaves min mean max "mean-free"]
+  foreach {name arrivals} $branches {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $report_file [format "%-48s %6d %7.3f %7.3f %7.3f %9.3f" $name [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] [expr {$mean - $free_mean}]]
+  }
+  close $report_file
+}

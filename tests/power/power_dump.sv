@@ -1,0 +1,38 @@
+// Activity dump around the locked testbench, for the netlist power estimate
+module power_dump;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  cbt_tb bench ();
+
+  // The SAIF opens at time 0, so the counts cover the whole run, reset included.
+  initial begin
+    string file;
+    if (!$value$plusargs("saif=%s", file))
+      file = "activity.saif";
+    $dumpfile(file);
+    $dumpvars(0, bench.dut);
+  end
+
+  final
+    $display("POWER_DUMP end %0.3f ns", $realtime);
+
+endmodule
+
+// The kit's clock gate model is built from primitives that Verilator rejects, and the Liberty gives the cell
+// no function, so the netlist simulation takes this latch and AND instead.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
