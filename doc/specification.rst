@@ -762,6 +762,108 @@ has one level, so this limit is the block's own and nothing of it is shared out 
 feeds the supply only where the chip's TopMetal2 straps will cross the TopMetal1 pins, at the pitch given in
 *Rutland-CBT integration notes*, section Supply.
 
+Power
+=====
+
+On the locked workload at typical, in functional mode at 8.70 ns, release 1.1 draws 46.07 mW (sign-off run S10),
+or 40,128 nJ over the workload's 871 us. The table splits that figure by class and unit. Sign-off gives each
+register one figure. The clock pin column is the project's estimate on the same database, where each flop's
+internal power is computed a second time with only its clock pin active, and the data column is the rest of
+sign-off's register figure.
+
+.. list-table:: Release 1.1 on the workload, mW (S10). Registers are split by the estimate's share of clock pins.
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Unit
+     - Register clock pins
+     - Register data
+     - Combinational
+     - Total with gates and leakage
+   * - Lanes (8)
+     - 3.77
+     - 1.79
+     - 6.78
+     - 12.37
+   * - Banks (8), registers and logic
+     - 2.57
+     - 0.56
+     - 0.47
+     - 3.60
+   * - Read mux
+     - 0.89
+     - 0.52
+     - 0.37
+     - 1.77
+   * - Sequencer
+     - 0.44
+     - 0.13
+     - 0.04
+     - 0.61
+   * - Peak, phase and resolver
+     - 0.43
+     - 0.05
+     - 0.06
+     - 0.55
+   * - Register file and port
+     - 0.55
+     - 0.01
+     - 0.00
+     - 0.56
+   * - Writer
+     - 0.29
+     - 0.12
+     - 0.00
+     - 0.42
+   * - Top-level cells and reset synchronisers
+     - 0.03
+     - 0.01
+     - 1.13
+     - 1.17
+
+The remaining classes are the clock tree (cells and the switching of clock nets, 18.06 mW), the 16 clock gates
+(0.04 mW), the SRAMs (6.96 mW, almost all of it in the two banks that each search reads) and leakage (0.01 mW).
+The clock tree is the largest part, and the register clock pins come next. Half of all register clock edges are
+gated off, but the banks, the read mux, the sequencer and the port are clocked in every cycle, and the lanes'
+gate is open for 87% of the workload. The SRAMs draw no clock power when neither enable is set (kit Liberty), so
+nothing is gained by gating their clock.
+
+Release 2.0 takes two steps, with these savings estimated from the table before any layout run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Change
+     - Reason
+     - Estimated saving, mW
+   * - Bank output registers behind their read flag (8 gates, 512 flops)
+     - Each bank is read in about 10% of cycles on average, so 90% of their clock edges and of the tree below
+       them go.
+     - 3.6
+   * - Lane result registers behind the dump flag (8 gates, 416 flops)
+     - They load once a pass, and the lane gate is open 87% of the time.
+     - 2.8
+   * - Operand registers on their load flags (2 gates, 192 flops)
+     - They load in every search cycle, so only the 13% idle time is saved.
+     - 0.2
+   * - Read-data hold register (1 gate, 32 flops)
+     - It loads once per register access.
+     - 0.2
+   * - Clock tree of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` (Clock tree below)
+     - The tree draws 18.06 mW, and a plain report on release 1.1's placement halved its clock group.
+     - about 7
+   * - Extra hold buffers for the gated branches' skew
+     - Gated branches sit a few hundred ps off the free leaves.
+     - -0.2
+
+Together that is about 13 mW, against the 4.7 mW (to 41.4 mW) that release 2.0 aims for. The changes are judged
+after the clock tree with the project's power estimate (``make power-estimate``), a simulation of the workload on
+the stage's netlist read into OpenROAD at typical. It is calibrated once, with one factor of 46.067 / 46.693, on
+S10's database, where every class came within 7% of sign-off's figure. Its totals are estimates until sign-off's
+power check has judged the routed database. The ping and latency cycles stay release 1.1's (19,526 and 17,616),
+so that energy falls with power.
+
 Clock tree
 ==========
 
