@@ -76,7 +76,11 @@ Folded design, no power change (F1)
 
 F1 is ``make signoff NUM_CORES=4`` in a clean clone of 3c11806, the fold of release 1.1 into the base. At the
 clock tree its estimate is 46.066 mW (46.692 raw, runs/power/estimate_fold_cts.txt), the same as release 1.1's
-routed database to within 0.01 mW, so the new placement moved power by less than the estimate resolves.
+routed database to within 0.01 mW. After both ECO rounds, sign-off's power check gives 46.205 mW on its final
+database (runs/power/signoff_f1.txt: clock tree 18.154, registers 12.151, combinational 8.886, SRAMs 6.959), so
+the new placement alone moved power by +0.14 mW. F1's sign-off passed slack, electrical, clocks, power and rtl,
+and stopped ``frozen`` on the frame DEF without components that 7bf418c mends. It was stopped for the landing
+before DRC, LVS and the planted faults had finished.
 
 Attempts
 --------
@@ -120,3 +124,91 @@ then took over 25 minutes for its precompiled headers alone before it was stoppe
 bench's lines or scope did not help, and a small netlist with nested gates and the same clock process built
 and ran. The attempts are therefore judged by sign-off's own power check on A2's routed database, and the
 savings at the clock tree stand unmeasured.
+
+A2 routed and signed off before the ECO rounds
+-----------------------------------------------
+
+A2 went on with ``make route`` and ``make finish`` at 4 threads (no overflow at global route, no DRC after
+detailed routing), and ``make signoff-checks FINAL=base`` judged that routed database at f129483, whose flow files
+equal ba64d3a's (runs/power/a2_signoff.txt). Sign-off's power check gives 32.997 mW, 28% below release 1.1, so
+both power targets are met on this database. By class, against S10 (runs/power/signoff_s10.txt and
+signoff_a2.txt):
+
+.. list-table:: Sign-off's power on the workload at typical, mW
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (S10)
+     - A2
+   * - Clock tree (cells and clock nets)
+     - 18.064
+     - 8.312
+   * - Clock gates
+     - 0.040
+     - 0.077
+   * - Registers
+     - 12.142
+     - 9.063
+   * - Combinational
+     - 8.847
+     - 8.573
+   * - SRAMs
+     - 6.959
+     - 6.960
+   * - Leakage
+     - 0.014
+     - 0.013
+   * - Total
+     - 46.067
+     - 32.997
+
+By unit, the registers of the banks fell from 3.13 to 1.36 mW, those of the lanes from 5.56 to 4.47 mW and those
+of the register file and port from 0.55 to 0.39 mW. The read mux's combinational power rose from 0.36 to 0.62 mW,
+where 118 pins carry slews of up to 4.03 ns that the ECO rounds have not yet repaired. The clock tree gave the
+largest saving, 9.75 mW.
+
+The verdict was ``SIGNOFF FAIL cbt (not signed off): 26 passed; failed: frozen, slack, clocks, electrical,
+faults, record``:
+
+- slack: setup -0.621 ns at slow in func (129 endpoints, a lane's ``enable_q`` to its accumulator), hold
+  -0.008 ns at fast (2 endpoints, scan data into an operand register).
+- electrical: 118 pins over the slew limit in the read mux and 28 over capacitance on the sequencer's read
+  address at slow. These are what ``flow/eco.tcl`` repairs, and A2 had no ECO round.
+- clocks: the clock slew at two writer clock pins is 190 ps at typical against 150 ps. It comes from an
+  ``sg13g2_buf_4`` leaf driver, so the fix is in the tree step.
+- frozen and faults stopped on our configuration: the frame DEF had no component, which sign-off read as an empty
+  design, and the busy_gap patch did not call itself a deliberate test bug. 7bf418c fixes both.
+- record compares with release 1.1's recorded figures, which release 2.0 changes on purpose.
+
+DRC, LVS, IR drop, equiv, rtl, gatesim, crossings, coverage and mutants passed. The project's scripts passed
+(scan shift, four-state, measure-targets) and ``make sram-hold`` reported A_ADDR hold of +0.942 ns at slow and
++0.342 ns at fast with no hold buffers. measure-targets gives an SRAM clock advance of 1.45 to 1.54 ns against the
+mean register leaf, above the specification's 1.0 ns: the gates made the register tree deeper (mean leaf 2.56 ns,
+against 2.27 in release 1.1) while the faster tap root brought A_CLK forward to 1.02 to 1.11 ns. The trial on
+release 1.1's placement had predicted the opposite, because that netlist had none of the new gates. The next run
+should take the tap's root and rows back to ``sg13g2_buf_8``.
+
+The proof against release 1.1's RTL (``make release-1-1-proof FINAL=base``, runs/power/a2_proof_1_1.txt) found
+exactly the 512 bank output registers (``dout_q``, 64 in each bank) with a different next state, in both ``equiv``
+and ``rtl``. That is the designed difference: release 1.1 loaded them in every cycle, release 2.0 only when a
+read is pending, and ``rd_data = dout_q & sel_q`` passes them only in the cycle after a load. Every other register
+matched, with the clock gates proved as enables. In ``rtl`` 30 multiplier and phase registers rest on random
+runs, as in release 1.1.
+
+After 7bf418c, ``signoff run --only frozen,faults`` on the same database passed both
+(runs/power/a2_frozen_faults.txt): ports, pins, pin order and outline show 0 changes against the frame DEF, and
+both planted faults fail the bench. Its figures count every standard cell as added (51,781 added, 0 removed,
+resized or moved), since the frame holds only the die, rows, pins and SRAMs.
+
+Release 1.1 clean run (R1)
+--------------------------
+
+R1 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 7386818 whose parent folder's lock
+holds only signoff/cbt.limits.toml, because that commit's tb/ is release 1.0's bench and the bench now locked is
+release 1.1's. It ran from 02:02 to 06:10 beside the other runs and ended ``SIGNOFF PASS cbt: 31 passed; not
+applicable: rebuilt, levels, record``, with ``lock``, ``frozen`` (1 cell added, 47 nets rerouted) and both planted
+faults passed. The project's scripts passed: scan shift through 8 chains, the four-state simulation,
+measure-targets and the SRAM hold report (runs/release_1_1/r1_signoff.txt). Its final database is byte for byte
+S10's (the same MD5), its figures equal S10's (46.067 mW, setup +0.103 ns, hold +0.056 ns), and the frame DEF
+written from it equals the committed signoff/cbt_1_1_frame.def. This settles release 1.1's open item of a clean
+run at its own commit.

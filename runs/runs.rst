@@ -202,6 +202,52 @@ Runs
      - 0
      - as S10; extra rule sets on the rebuilt 1.0 GDS: 91 of 272 rule outputs clean, the rest unfinished
      - as S10
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - 3c11806 (fold), 0a11cfe (release 2.0 RTL and tree)
+     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 24 and 36 min (machine loaded)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+   * - R1, release 1.1 clean run: `make signoff SIGNOFF_ARGS=--record` under a parent lock of the limits alone (runs/power.rst)
+     - 7386818
+     - SIGNOFF PASS, 31 checks with lock, frozen and both faults; scripts pass; 4 h 7 min at 8 threads
+     - +0.103
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - as S10, database byte for byte S10's
+   * - F1, folded design through head's flow: `make signoff NUM_CORES=4` (runs/power.rst)
+     - 3c11806
+     - both ECO rounds and sign-off: slack, electrical, clocks, power (46.205 mW) and rtl pass; frozen stopped on the frame DEF; stopped before DRC, LVS and faults ended
+     - met
+     - 0
+     - met
+     - 0
+     - not finished
+     - not read
+   * - A1, release 2.0 gates with the stock tree: `make cts NUM_CORES=4` (runs/power.rst)
+     - 1c3020e
+     - clock tree: +0.049 ns at slow with placement parasitics, 357 hold buffers; the estimate could not build the netlist
+     - +0.049 (CTS)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - A2, release 2.0 gates and smaller tree: `make route`, `make finish`, `make signoff-checks FINAL=base`, `make release-1-1-proof FINAL=base` (runs/power.rst)
+     - ba64d3a's flow files, judged at f129483 and 7bf418c
+     - routed, no ECO round: SIGNOFF FAIL, 26 passed (power 32.997 mW); frozen and faults then pass; proof: only the 512 bank output registers differ; scripts pass
+     - -0.621
+     - -32.83 (129 endpoints)
+     - -0.008
+     - 0
+     - 0
+     - 760,188 um2 of cells
+
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed
 on stale pending rows (signoff asks that a row under which nothing fails be removed); b1e102f removed them.

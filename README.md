@@ -8,7 +8,9 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed.png)
+![cbt layout](runs/routed_a2.png)
+
+The picture is release 2.0's routed database from run A2 (runs/power.rst).
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
 `integration.rst`). The RTL is in rtl/, the reference model and case generator in model/, the flow in flow/ and
@@ -16,10 +18,96 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-Head is on its way to release 2.0, a re-implementation for lower power with release 1.1's function, pins and
-outline. Release 1.1 is folded into the base: rtl/ holds its RTL, tb/ its bench and tests/make_status_poll.py
-writes its STATUS poll case, so `make signoff` builds one design from rtl/ in one flow, with no ECO on an older
-database. Nothing at head is signed off yet. The figures below are release 1.1's.
+Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
+outline. It is not signed off. Its first routed database (run A2, before the scripted ECO rounds) cuts the
+workload's power from 46.07 to 33.00 mW by sign-off's own power check, and misses setup, hold, slew and
+capacitance limits that the ECO rounds are there to repair (see Open). Release 1.1 stays signed off: its clean
+rebuild at its own commit (R1) ended `SIGNOFF PASS`.
+
+## Release 2.0 targets
+
+Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte. Release
+2.0's are from A2: `make route` and `make finish` on ba64d3a's files, then `make signoff-checks` on that routed
+database at f129483 (no ECO round, 4 threads to routing).
+
+| target | specification | release 1.1 (S10, R1) | release 2.0 (A2) |
+|---|---|---|---|
+| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 32.997 mW |
+| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,744 nJ (71.6%) |
+| clock power | reported | 18.11 mW | 8.39 mW |
+| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench and gate-level bench) |
+| function | exactly release 1.1's; registers that differ listed with the reason | | proof against release 1.1's RTL: 512 bank output registers differ, as designed (below); all others equal |
+| ports, pins, pin order, outline | release 1.1's | | 0 changes to ports, pins, pin order and outline (`frozen` against the frame DEF, at 7bf418c) |
+| setup, func at slow | 0 or better | +0.103 ns | -0.621 ns, 129 endpoints (lane enable to accumulator) |
+| hold at fast | 0 or better | +0.056 ns | -0.008 ns, 2 endpoints (scan data into an operand register) |
+| slew and capacitance | Liberty limits | met | 118 pins over slew (read mux, 4.03 ns against 2.51), 28 over capacitance (sequencer read address, 402 fF against 300) at slow |
+| clock slew | 150 ps at typical | met | 190 ps at 2 clock pins (writer) |
+| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.45 to 1.54 ns (above the target, see Open), 0.047 ns |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.942 ns slow, +0.342 ns fast, with no hold buffers |
+| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.089% worst rail; DRC (main rule sets) and LVS clean |
+| coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | not signed off: A2 `SIGNOFF FAIL cbt: 26 passed; failed: frozen, slack, clocks, electrical, faults, record`; frozen and faults then passed at 7bf418c |
+
+## Release 2.0
+
+Release 1.1 spent 18.1 of its 46.1 mW in the clock tree and 9 mW more in register clock pins, while the banks,
+the read mux, the sequencer and the port were clocked in every cycle and the lanes' result registers in 87% of
+them. Release 2.0 changes two things (specification, sections Power, Scan and clock gating, Clock tree):
+
+- 19 new clock gates over 1,152 registers: the bank output registers (on their read flag), the lane result
+  registers (on the dump flag, behind the lane gate), the read mux operand registers (on their load flags, which
+  also removes their hold multiplexers) and the read-data hold register. Each enable comes from a flop of the
+  same unit one cycle ahead, and each gate closes only where its registers would hold or are not read before
+  their next load.
+- A smaller clock tree: `sg13g2_buf_8` repeaters every 200 um and `sg13g2_buf_4` leaf drivers, where the tree
+  builder's own choice was `sg13g2_buf_16` every 100 um. The SRAM tap's root and row drivers became
+  `sg13g2_buf_16` to keep the SRAM clock ahead of the register leaves. This went through the design review
+  (TR1 to TR3 in doc/design_review.rst).
+
+The chip team takes every view again (GDS, netlist, SPEF, Liberty models, constraints) except the pins and the
+outline, which are release 1.1's (doc/integration.rst). No release 2.0 views have been written yet.
+
+The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
+final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
+
+What was run (runs/power.rst, runs/runs.rst):
+
+1. R1, release 1.1's clean `make signoff SIGNOFF_ARGS=--record` at 7386818, under a parent lock that holds only
+   the limits: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`, with `lock`, `frozen` and
+   both planted faults passed, and the project's scripts passed. Its final database equals S10's byte for byte,
+   and the frame DEF written from it equals the committed one.
+2. The power baseline by class and unit from S10's sign-off table, and the project's estimate
+   (`make power-estimate`), calibrated once on S10's database to 46.07 mW with one factor (every class within 7%).
+3. F1, the folded design (3c11806) through head's flow with no power change, in a clean clone at 4 threads,
+   with both ECO rounds: 46.07 mW estimated after the clock tree and 46.205 mW by sign-off's power check on its
+   final database, so the new placement alone moved power by +0.14 mW. Against F1, A2 saves 28.6%. F1's sign-off
+   had passed slack, electrical, clocks, power and rtl, and had stopped `frozen` on the frame DEF that 7bf418c
+   mends, when it was stopped for this landing.
+4. A1 (gates, stock tree) and A2 (gates and the smaller tree) through the clock tree, and A2 through routing and
+   sign-off, with the proof of its netlist against release 1.1's RTL (`make release-1-1-proof`).
+
+Open:
+
+- The estimate could not build either attempt's netlist: Verilator 5.046 stops with an internal error
+  (V3Localize) whenever tracing is on. The attempts were therefore not compared at the clock tree, and A2 was
+  judged by sign-off's power check after routing.
+- A2's ECO rounds (`make eco`) were started on its routed database and had not finished at this landing, so the
+  setup, hold, slew and capacitance misses above stand. The clock slew miss at two writer clock pins comes from the
+  smaller leaf drivers and needs a fix in the tree step, not in the ECO.
+- No clean `make signoff` of head has run, so head is not signed off, and no `signoff run --release` or `make
+  handoff` has run for release 2.0.
+- The DRC deck's extra rule sets were not run on release 2.0's GDS.
+- The SRAM clock advance is 1.45 to 1.54 ns against the mean register leaf, above the specification's 1.0 ns. The
+  new gates made the register tree deeper while the faster tap root brought A_CLK forward; the tap's root and
+  rows should go back to `sg13g2_buf_8`. SRAM input hold and the read path gain from it, and nothing failed.
+- A new mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1. It is argued equivalent for
+  the same reason as the known `tag_d1[10]` (load previous) survivor in runs/mutants.rst; that argument was not
+  re-checked for the gate.
+- signoff/pending lists A2's misses (slack, electrical, clocks, record and the SRAM advance); no clean run has judged head.
+- The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
+  (TR3); `make sram-hold` does that through the hold slack, while measure-targets still takes the mean leaf.
+
+## Release 1.1 sign-off
 
 Release 1.1 is release 1.0 with one functional ECO, which keeps STATUS busy across the two handoffs inside
 post-processing (see Release 1.1 below). Its database passed the release sign-off: S11, `signoff run --release`
@@ -70,9 +158,9 @@ database: scan shift through all eight chains, the four-state simulation, the ta
 hold report.
 
 Open:
-- No clean `make signoff` of the landed files has passed. S10 ran at 217846d and failed only the planted-fault
-  check, on our configuration; the fix (7386818) changes signoff/cbt.toml alone, and S11 passed on S10's
-  database with it. A second clean run takes about four hours and did not fit in this session.
+- Settled since: R1, a clean `make signoff SIGNOFF_ARGS=--record` of 7386818 under a parent lock holding only
+  the limits, ended `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`, and its database
+  equals S10's byte for byte (runs/power.rst, runs/release_1_1/r1_signoff.txt).
 - The DRC deck's extra rule sets are left out of the full run (`extra_rules = false`), as the command does for a
   release of over 10,000 cells. A run with them on six cores on the rebuilt release 1.0 GDS (runs/busy_fix.rst)
   found the latch-up sets LU.a, LU.d and LU.d1 and the 88 metal extra rules clean (0 markers); the front-end set
