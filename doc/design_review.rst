@@ -146,6 +146,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
        gates proved as enables, and any register that differs is listed with the reason its value is never
        seen.
      - Scratch sign-off run of ``rtl`` and ``equiv`` against release 1.1's RTL on release 2.0's final netlist
+       (``make release-1-1-proof``). On A2's routed database only the 512 bank output registers differ, which
+       the specification's gate table explains.
    * - PR2
      - A gate judged at placement with sign-off's power check fails, because that check needs a routed and
        extracted database. A plain ``report_power`` clocks every gated register at the constraint's rate, so no
@@ -156,7 +158,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
        1.1's 46.07 mW and labelled an estimate. Energy is a target too, and the ping and latency cycles stay
        release 1.1's.
      - Calibration line in the power record, and ``workload_energy_nj`` and the bench cycles in the README's
-       target table
+       target table. The estimate could not build release 2.0's netlists (a simulator fault), so A2 was judged
+       by sign-off's power check after routing.
    * - PR3
      - A gate for a bank read register near a strip end takes its enable and ``scan_en`` across 1.5 to 1.9 mm,
        timed at the gate's early clock pin, and the worst such check has +0.119 ns. Operand isolation would put a
@@ -164,7 +167,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - medium
      - Every enable is launched from a register of the same unit one cycle ahead, and no logic goes between
        the operand registers and the multipliers. SCE and GATE slack is reported at placement.
-     - Placed-timing report of every SCE and GATE pin (``make report-place-timing``)
+     - Placed-timing report of every SCE and GATE pin (``make report-place-timing``). After A2's tree the worst
+       was -0.041 ns (``scan_en`` to the operand gate's SCE, which sign-off holds at 0 in func), and no GATE pin
+       failed.
    * - PR4
      - A shallower tree or smaller clock buffers shorten the 2.08 to 2.40 ns insertion that the SRAM clock taps
        lead by about 1.0 ns. A_ADDR and A_DIN need up to 1.14 ns of hold at slow, so hold buffers on 608 inputs
@@ -172,7 +177,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - medium
      - The SRAM clock advance and an A_CLK slew of at most 0.35 ns are hard limits on any tree change, and a new
        tree structure goes through this review first.
-     - ``make sram-hold`` at both corners after the clock tree and in the final run
+     - ``make sram-hold`` at both corners after the clock tree and in the final run. A2: A_ADDR hold +0.942 ns
+       at slow and +0.342 ns at fast with no hold buffers, A_CLK slew 0.047 ns, but an advance of 1.45 to 1.54
+       ns, which is listed as open.
    * - PR5
      - A clean run of release 1.1's commit beside the new lock fails ``lock`` after four hours, because that
        commit's tb/ is release 1.0's bench. An extra-rule DRC run at 12 threads leaves ten cores idle, since the
@@ -180,7 +187,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - low
      - Release 1.1 is rebuilt under a parent lock that holds only the limits, and the extra-rule run uses
        ``-j 5`` beside one other run.
-     - Verdict of the release 1.1 clean run, and the extra-rule run's record
+     - Verdict of the release 1.1 clean run (R1: SIGNOFF PASS), and the extra-rule run's record (not yet run
+       on release 2.0's GDS)
 
    * - TR1
      - If the tree builder treats a new gate as one more leaf, the gate's registers lag the free leaves by the
