@@ -248,8 +248,9 @@ recorded in runs/signoff.csv. Its sign-off (S8, S9) and hand-off views (H1) are 
 The project needs the machine's `signoff` command (version 1.6d), which is its sign-off: only SIGNOFF PASS
 signs off. It also uses OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys 0.69 with `read_slang`,
 Verilator 5, Icarus Verilog 13, KLayout (layout pictures), Python 3.11 with NumPy, GNU patch (the planted
-faults), and the IHP SG13G2 PDK in `$PDK_ROOT`. `make setup` builds a run-time copy of the PDK and of the flow's platform without any 2048x64 view,
-and every flow step and sign-off run reads that copy.
+faults), and the IHP SG13G2 PDK in `$PDK_ROOT`. `make setup` builds a run-time copy of the PDK and of the
+flow's platform without any 2048x64 view, and every flow step and sign-off run reads that copy. `make
+release-1-1-proof` also needs the repository's git history, from which it takes release 1.1's RTL.
 
 ## Test command
 
@@ -267,9 +268,14 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 ECO rounds on the routed database, 3 h 5 min on 8 threads for release 1.0 in S10). `make signoff` adds the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
 hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
-On an existing build, `make signoff-checks` runs the sign-off and the scripts alone. Other targets: `cases`,
-`check-floorplan`, `scan-shift`, `check-four-state`,
-`measure-targets`, `sram-hold`, `power-sources`, `report-place-timing`, `worst-paths`, `handoff-check`,
-`handoff-model-check` and `layout-png` (PNG_MARK rings cells), each with a `-refuses` target that shows it
-failing on a bad input where one exists. The sign-off run needs about 30 minutes, mostly DRC and LVS;
+On an existing build, `make signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and
+`FINAL_RESULTS` judge the routed database before the ECO rounds). `make release-1-1-proof` proves the final
+netlist against release 1.1's RTL with sign-off's `rtl` and `equiv` in signoff/cbt_1_1_proof.toml, and `make
+power-estimate POWER_DB=...` estimates a stage's power from a netlist simulation of the workload (calibrated on
+release 1.1, printed as an ESTIMATE). Other targets: `cases`, `check-floorplan`, `scan-shift`,
+`check-four-state`, `measure-targets`, `sram-hold`, `power-sources`, `power-table-signoff`, `report-place-timing`
+(`PLACE_TIMING_STAGE=4_cts` adds the gate branches), `worst-paths`, `handoff-check`, `handoff-model-check` and
+`layout-png` (PNG_MARK rings cells), each with a `-refuses` target that shows it failing on a bad input where one
+exists. scripts/frame_def.tcl wrote signoff/cbt_1_1_frame.def from release 1.1's final database and is not part
+of the build. The sign-off run needs about 30 minutes, mostly DRC and LVS;
 `patience = 4` in signoff/cbt.toml gives its tools room on this strip.
