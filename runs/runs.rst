@@ -203,8 +203,8 @@ Runs
      - as S10; extra rule sets on the rebuilt 1.0 GDS: 91 of 272 rule outputs clean, the rest unfinished
      - as S10
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - 3c11806 (fold), 0a11cfe (release 2.0 RTL and tree)
-     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 24 and 36 min (machine loaded)
+     - 3c11806 (fold), 0a11cfe (release 2.0 RTL and tree), 05c03f5 (frame DEF with SRAMs, pending rows)
+     - lock, design, bench (15 runs), coverage, mutants, model self-checks, flow to placement, early check, four-state: passed in 24, 36 and 21 min (machine loaded)
      - not timed
      - not timed
      - not timed
