@@ -78,9 +78,10 @@ F1 is ``make signoff NUM_CORES=4`` in a clean clone of 3c11806, the fold of rele
 clock tree its estimate is 46.066 mW (46.692 raw, runs/power/estimate_fold_cts.txt), the same as release 1.1's
 routed database to within 0.01 mW. After both ECO rounds, sign-off's power check gives 46.205 mW on its final
 database (runs/power/signoff_f1.txt: clock tree 18.154, registers 12.151, combinational 8.886, SRAMs 6.959), so
-the new placement alone moved power by +0.14 mW. F1's sign-off passed slack, electrical, clocks, power and rtl,
-and stopped ``frozen`` on the frame DEF without components that 7bf418c mends. It was stopped for the landing
-before DRC, LVS and the planted faults had finished.
+the new placement alone moved power by +0.14 mW. F1's sign-off ended ``SIGNOFF FAIL cbt (not signed off): 29
+passed; failed: frozen, faults, record``. Slack, electrical, clocks, power, rtl, equiv, DRC, LVS and IR passed.
+frozen and faults stopped on the two configuration faults that 7bf418c mends, and record differs from release
+1.1's recorded wire length (3.520e6 against 3.418e6 um) and excepted endpoints (10,210 against 10,206).
 
 Attempts
 --------
@@ -187,6 +188,12 @@ mean register leaf, above the specification's 1.0 ns: the gates made the registe
 against 2.27 in release 1.1) while the faster tap root brought A_CLK forward to 1.02 to 1.11 ns. The trial on
 release 1.1's placement had predicted the opposite, because that netlist had none of the new gates. The next run
 should take the tap's root and rows back to ``sg13g2_buf_8``.
+
+A2's ECO rounds (``make eco``) started at 06:20 on the routed database. Round 1's repair, judged inside
+flow/eco.tcl on sign-off's SPEF of the routed database, found 105 slew, 97 capacitance and 3 fanout violations,
+inserted 140 buffers and resized 75 cells, and then reported setup +0.100 ns and hold +0.050 ns before
+rerouting 592 nets. Its detailed routing was still in its antenna rounds when the runs were stopped for this
+landing, so no sign-off has judged a repaired database.
 
 The proof against release 1.1's RTL (``make release-1-1-proof FINAL=base``, runs/power/a2_proof_1_1.txt) found
 exactly the 512 bank output registers (``dout_q``, 64 in each bank) with a different next state, in both ``equiv``

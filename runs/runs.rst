@@ -222,12 +222,12 @@ Runs
      - as S10, database byte for byte S10's
    * - F1, folded design through head's flow: `make signoff NUM_CORES=4` (runs/power.rst)
      - 3c11806
-     - both ECO rounds and sign-off: slack, electrical, clocks, power (46.205 mW) and rtl pass; frozen stopped on the frame DEF; stopped before DRC, LVS and faults ended
+     - both ECO rounds and sign-off: SIGNOFF FAIL, 29 passed (power 46.205 mW); frozen and faults stopped on the configuration faults mended in 7bf418c; record differs from release 1.1's figures
      - met
      - 0
      - met
      - 0
-     - not finished
+     - 0
      - not read
    * - A1, release 2.0 gates with the stock tree: `make cts NUM_CORES=4` (runs/power.rst)
      - 1c3020e

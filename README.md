@@ -81,8 +81,8 @@ What was run (runs/power.rst, runs/runs.rst):
 3. F1, the folded design (3c11806) through head's flow with no power change, in a clean clone at 4 threads,
    with both ECO rounds: 46.07 mW estimated after the clock tree and 46.205 mW by sign-off's power check on its
    final database, so the new placement alone moved power by +0.14 mW. Against F1, A2 saves 28.6%. F1's sign-off
-   had passed slack, electrical, clocks, power and rtl, and had stopped `frozen` on the frame DEF that 7bf418c
-   mends, when it was stopped for this landing.
+   ended `SIGNOFF FAIL cbt: 29 passed; failed: frozen, faults, record`: the first two on the configuration faults
+   that 7bf418c mends, the last on wire length and excepted endpoints that differ from release 1.1's record.
 4. A1 (gates, stock tree) and A2 (gates and the smaller tree) through the clock tree, and A2 through routing and
    sign-off, with the proof of its netlist against release 1.1's RTL (`make release-1-1-proof`).
 
@@ -91,8 +91,9 @@ Open:
 - The estimate could not build either attempt's netlist: Verilator 5.046 stops with an internal error
   (V3Localize) whenever tracing is on. The attempts were therefore not compared at the clock tree, and A2 was
   judged by sign-off's power check after routing.
-- A2's ECO rounds (`make eco`) were started on its routed database and had not finished at this landing, so the
-  setup, hold, slew and capacitance misses above stand. The clock slew miss at two writer clock pins comes from the
+- A2's ECO rounds (`make eco`) were started on its routed database and were stopped for this landing in round
+  1's routing, after its repair reported setup +0.100 ns and hold +0.050 ns on sign-off's SPEF. No sign-off has
+  judged a repaired database, so the setup, hold, slew and capacitance misses above stand. The clock slew miss at two writer clock pins comes from the
   smaller leaf drivers and needs a fix in the tree step, not in the ECO.
 - No clean `make signoff` of head has run, so head is not signed off, and no `signoff run --release` or `make
   handoff` has run for release 2.0.
