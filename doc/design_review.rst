@@ -217,7 +217,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - medium
      - SRAM input hold is judged on the hold slack of every SRAM input at both corners, which does not depend on
        which leaves the advance is taken against.
-     - ``make sram-hold`` at both corners on the routed database
+     - ``make sram-hold`` at both corners on the routed database. A2: A_ADDR hold +0.942 ns at slow and
+       +0.342 ns at fast.
+
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)
 changes DR5's rule from a write since the last window's end to a write since the last copy.
