@@ -96,10 +96,9 @@ if {$stage ne "3_place"} {
     dict lappend branches $branch $arrival
   }
   set free_mean 0.0
-  foreach {name arrivals} $branches {
-    if {$name eq "clk"} {
-      set free_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    }
+  if {[dict exists $branches clk]} {
+    set free_arrivals [dict get $branches clk]
+    set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
   }
   set report_file [open $report a]
   puts $report_file "\nRegister clock arrival by branch (ns), mean of the free clk leaves [format %.3f $free_mean]"

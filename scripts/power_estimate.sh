@@ -75,7 +75,7 @@ else
     || fail "yosys could not read the Liberty models"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
     --timescale 1ns/1ps --trace-saif --trace-underscore --trace-depth 3 --top-module power_dump \
-    -Mdir "$sim/obj" -o power_sim tests/power/power_dump.sv tb/cbt_tb.sv "$out/sim_netlist.v" "$sim/cells.v" \
+    -Mdir "$sim/obj" -o power_sim tests/power/power_dump.sv tb/clock_gate_model.sv tb/cbt_tb.sv "$out/sim_netlist.v" "$sim/cells.v" \
     "$sram_model" "$sram_core" > "$sim/verilator.log" 2>&1 \
     || { tail -20 "$sim/verilator.log"; fail "verilator could not build the netlist"; }
   echo "power_estimate: simulation built, $(($(date +%s) - start)) s"

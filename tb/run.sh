@@ -9,31 +9,12 @@ rtl=${BENCH_RTL:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
 
-# The kit's model of the clock gate is built from primitives that Verilator rejects, so the RTL
-# simulation uses this behavioural latch-and-AND instead.
-cat > $build/sg13g2_slgcp_1.sv <<'EOF'
-module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
-  input  logic CLK,
-  input  logic SCE
-);
-  logic enable_latched;
-
-  always_latch
-    if (!CLK)
-      enable_latched = GATE | SCE;
-
-  assign GCLK = CLK & enable_latched;
-endmodule
-EOF
-
 # Build
 verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-jobs 4 \
   --top-module cbt_tb -Mdir $build/obj -o cbt_tb \
   tb/cbt_tb.sv $rtl/*.sv \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $build/sg13g2_slgcp_1.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
+  tb/clock_gate_model.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
 
 # Runs
 tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions"}

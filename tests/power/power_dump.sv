@@ -19,20 +19,3 @@ module power_dump;
     $display("POWER_DUMP end %0.3f ns", $realtime);
 
 endmodule
-
-// The kit's clock gate model is built from primitives that Verilator rejects, and the Liberty gives the cell
-// no function, so the netlist simulation takes this latch and AND instead.
-module sg13g2_slgcp_1 (
-  output logic GCLK,
-  input  logic GATE,
-  input  logic CLK,
-  input  logic SCE
-);
-  logic enable_latched;
-
-  always_latch
-    if (!CLK)
-      enable_latched = GATE | SCE;
-
-  assign GCLK = CLK & enable_latched;
-endmodule
