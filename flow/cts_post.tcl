@@ -1,6 +1,9 @@
-# SRAM clock taps, then constraints and timing repair on the built clock tree
+# SRAM clock taps, leaf drivers for registers on trunk nets, then constraints and timing repair on the built
+# clock tree
 
 source $::env(FLOW_DIR)/sram_clock_taps.tcl
+source $::env(FLOW_DIR)/clock_trunk_sinks.tcl
+buffer_clock_trunk_sinks clock_trunk_leaf
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again now that it exists.
