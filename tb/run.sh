@@ -1,11 +1,13 @@
 #!/bin/sh
 # Builds the testbench with Verilator and runs the named cases (default: all of them).
-# BENCH_BUILD and BENCH_RTL move the build folder and the RTL folder.
+# BENCH_BUILD and BENCH_RTL move the build folder and the RTL folder. The status_poll case is written at
+# build time (tests/make_status_poll.py) into BENCH_CASES, by default build/cases, and is run from there.
 set -eu
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 rtl=${BENCH_RTL:-rtl}
+written_cases=${BENCH_CASES:-build/cases}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
 
@@ -17,12 +19,17 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-
   tb/clock_gate_model.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
 
 # Runs
-tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions"}
+tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions status_poll"}
 failed=0
 total_start=$(date +%s.%N)
 for test in $tests; do
   start=$(date +%s.%N)
-  $build/obj/cbt_tb +test=$test +period_ns=8.7 > $build/$test.log 2>&1 || true
+  cases=tests/cases
+  if [ $test = status_poll ]; then
+    cases=$written_cases
+    [ -s $cases/status_poll/commands.hex ] || python3 tests/make_status_poll.py --out $cases > /dev/null
+  fi
+  $build/obj/cbt_tb +test=$test +period_ns=8.7 +cases=$cases > $build/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if grep -q "^BENCH PASS" $build/$test.log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $build/$test.log; then
     verdict=PASS
