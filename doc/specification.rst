@@ -878,10 +878,17 @@ tree held 1,372 of them and drew 18.1 mW of the block's 46.07 mW on the workload
 its constraint's rate) from 17.1 to 7.8 mW, with the same worst slack before repair (-0.22 against -0.24 ns).
 Its latest leaf arrives at 2.23 ns instead of 2.42 ns.
 
-The shorter insertion takes from the SRAM clock advance (SRAM clock tap below), so the tap's root and row
-drivers are ``sg13g2_buf_16``. On the same placement, before repair and with placement parasitics, the mean
-register leaf then arrived 0.87 ns after the A_CLK pins, against 0.92 ns with release 1.1's tree and taps, and the
-A_CLK slew stayed at 0.044 ns. These are trial figures from scratch runs on release 1.1's placed database.
+The shorter insertion was expected to take from the SRAM clock advance (SRAM clock tap below), so the first
+routed attempt (A2, ba64d3a) had ``sg13g2_buf_16`` tap root and row drivers. On release 1.1's placement, before
+repair and with placement parasitics, the mean register leaf had arrived 0.87 ns after the A_CLK pins with them.
+Release 2.0's netlist behaved the other way: its gated branches deepened the register tree, and A2's routed
+advance was 1.45 to 1.54 ns. The tap root and rows are therefore ``sg13g2_buf_8`` again, behind a delay line of
+three ``sg13g2_buf_8`` at the centre of the strip (about 0.43 ns by A2's stage delays at slow).
+
+The tree builder can leave a register on a trunk net beside the next level's buffers, up to a millimetre from
+the driver; on A2 one such clock pin had 190 ps of slew at typical against the 150 ps limit. After the tree, a
+register on a clock net that also drives a clock buffer or gate, and more than 100 um from the net's driver, is
+moved onto a new ``sg13g2_buf_4`` beside it (flow/clock_trunk_sinks.tcl).
 
 SRAM clock tap
 ==============
