@@ -48,6 +48,61 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 source [file join [file dirname [info script]] clock_split.tcl]
 split_clock_nets eco_${round}_clock_split
 
+# Buffer chains
+# Setup repair can string dozens of rebuffer* cells in series on one net, each with one load. Run A3's first
+# round left 45 of them (about 5 ns) on the path to u_phase/y[2], which read -1.54 ns on the next extraction
+# although the round's own repair had reported +0.099 ns. Every chain of three or more such buffers goes before
+# the repair, which then works on the plain net.
+proc rebuffer_chain_cells {} {
+  set links {}
+  foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
+    set inst [sta::sta_to_db_inst $cell]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+        dict set links [$inst getName] [[lindex $loads 0] getName]
+      }
+    }
+  }
+  # Chains from their heads: a linked buffer that no other linked buffer drives
+  set driven [dict values $links]
+  set chain_cells {}
+  dict for {head next} $links {
+    if {$head in $driven} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $links [lindex $chain end]]} {
+      lappend chain [dict get $links [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chain_cells {*}$chain
+    }
+  }
+  return $chain_cells
+}
+set chain_names [rebuffer_chain_cells]
+if {[llength $chain_names] > 0} {
+  set chain_cells {}
+  foreach name $chain_names {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "eco: chain buffer $name not found"
+    }
+    lappend chain_cells $cell
+  }
+  remove_buffers {*}$chain_cells
+}
+puts "eco: [llength $chain_names] rebuffer cells in chains of three or more removed"
+
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
 # nets that this round routes afresh.
@@ -76,7 +131,9 @@ foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
   incr sram_buffers
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# No new buffers on the setup side: buffering here built the chains above, and in A3's second round it
+# stopped on a net whose global route missed a pin (GRT-0703). Sizing, pin swaps and cloning remain.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalisation
