@@ -228,8 +228,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - Tap root and rows back to sg13g2_buf_8 and a delay line of three sg13g2_buf_8 ahead of the root (about
        0.43 ns by A2's stage delays). A2's read path had +2.31 ns at slow on sign-off's extraction and its
        A_ADDR hold +0.342 ns at fast, so both keep a margin; hold repair at both corners stays in the flow.
-     - ``make measure-targets`` and ``make sram-hold`` at both corners on the routed database of run A3
-       (3fc599d)
+     - ``make measure-targets`` and ``make sram-hold`` at both corners on the routed database. A3 (3fc599d),
+       round 1's routed database with the flow's extraction: advance 0.990 to 1.111 ns; ``make sram-hold`` has
+       not run on A3.
    * - TR5
      - The tree builder left registers on trunk nets beside the next level's buffers. On A2 the clock pin of
        ``u_writer/store_q``, 584 um from its sg13g2_buf_8, had 190 ps of slew at typical against 150 ps.
@@ -237,7 +238,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - After the tree, a register on a clock net that also drives a clock buffer or gate, and more than 100 um
        from the net's driver, moves onto a new sg13g2_buf_4 beside it (flow/clock_trunk_sinks.tcl). On A2's
        tree that rule finds 8 registers; leaf nets are left alone.
-     - Sign-off's clock slew check on run A3 (3fc599d)
+     - Sign-off's clock slew check. A3 (3fc599d) moved 8 registers onto their own leaf driver; no sign-off check
+       has run on A3, so the clock slew is not yet judged.
 
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)

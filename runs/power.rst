@@ -207,6 +207,45 @@ After 7bf418c, ``signoff run --only frozen,faults`` on the same database passed 
 both planted faults fail the bench. Its figures count every standard cell as added (51,781 added, 0 removed,
 resized or moved), since the frame holds only the die, rows, pins and SRAMs.
 
+A3: clean run of the tree fixes, stopped in its ECO rounds
+----------------------------------------------------------
+
+A3 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 3fc599d with an empty build folder,
+started at 08:52 and meant as release 2.0's landing run. 3fc599d changes two things against A2 (design review
+TR4 and TR5): the SRAM tap's root and rows are ``sg13g2_buf_8`` again, behind a delay line of three
+``sg13g2_buf_8``, and a register that the tree builder left on a trunk net more than 100 um from its driver gets
+its own ``sg13g2_buf_4`` (8 registers, among them ``u_writer/store_q``, A2's clock slew miss). Excerpts are in
+runs/power/a3_excerpts.txt.
+
+- Clock tree, placement parasitics: SRAM advance 0.938 ns on the mean register leaf (A2: 1.242 ns), 298 hold
+  buffers from the tree step's repair.
+- Global route, the flow's own timing: setup -0.016 ns, hold +0.044 ns, no slew or capacitance miss.
+- Detailed route: 0 violations, 1 h 15 min at 8 threads.
+- ECO round 1, on sign-off's SPEF of the routed database: setup -0.825 ns and hold -0.006 ns before repair;
+  136 buffers and 83 resized cells for slew, capacitance and fanout, then 45 buffers and 30 resized cells for
+  setup, with a reported setup of +0.099 ns and hold of +0.050 ns before 701 nets were routed again.
+- Round 1's routed database, measured by ``make measure-targets`` with the flow's extraction: SRAM advance
+  0.990 to 1.111 ns against the mean register leaf (A2: 1.448 to 1.535 ns), mean leaf 2.552 ns. So TR4's
+  change brought the advance to the specification's 1.0 ns. Sign-off's hold check of the SRAM inputs has not
+  run on A3.
+- ECO round 2, on sign-off's SPEF of round 1's database: setup -1.539 ns at ``u_phase/y[2]`` (26 endpoints).
+  Round 1's setup repair had strung its 45 new buffers (``u_phase/rebuffer7993`` to ``rebuffer8037``, each an
+  ``sg13g2_buf_1`` with one load) in series on that path, about 5 ns of delay, although it reported +0.099 ns.
+  Round 2's own repair then stopped on ``GRT-0703`` (no segment of the global route reaches a pin) inside
+  repair_timing's buffering, at 11:43, and the run ended there. No sign-off check ran on A3's database.
+
+e8301bb changes flow/eco.tcl: before the repair, every chain of three or more rebuffer cells in series is
+removed, and setup repair runs with ``-skip_buffering``, so only sizing, pin swaps and cloning act on setup.
+Tried alone on round 1's database, the chain step removed 47 cells. Round 2 was started again at 14:32 on round
+1's database with that file (``make eco ECO_START=eco1 ECO_ROUNDS=eco2``, then ``make signoff-checks``): it
+stopped at once with the same GRT-0703, now inside ``remove_buffers``, which runs after
+``global_route -start_incremental``. So on round 1's database any netlist change under the incremental global
+route meets GRT-0703, and the chain step must move ahead of the incremental route, with the merged nets' wires
+destroyed; that is not done. The sign-off checks that followed had no round 2 database and were stopped. The
+flow's own routed database (base/5_route) has no chain of three or more, so in a clean run the step finds
+nothing, and ``-skip_buffering`` keeps round 1 from building one; that too is reasoning, not a run. A3 measured
+no power: sign-off's power check did not run on it.
+
 Release 1.1 clean run (R1)
 --------------------------
 

@@ -247,6 +247,24 @@ Runs
      - 0
      - 0
      - 760,188 um2 of cells
+   * - A3, release 2.0 with the tree fixes: clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` (runs/power.rst)
+     - 3fc599d; round 2 again at e8301bb
+     - routed (0 DRC), ECO round 1 done; round 2 stopped on GRT-0703 after round 1's repair left a 45-buffer chain (-1.539 ns); no sign-off check ran; SRAM advance 0.990 to 1.111 ns after round 1
+     - -1.539 (round 1's database, sign-off's SPEF)
+     - -101.8 (26 endpoints)
+     - +0.028 (round 2's start)
+     - 0
+     - 0
+     - not read
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - 808a326
+     - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

@@ -21,8 +21,10 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
 outline. It is not signed off. Its first routed database (run A2, before the scripted ECO rounds) cuts the
 workload's power from 46.07 to 33.00 mW by sign-off's own power check, and misses setup, hold, slew and
-capacitance limits that the ECO rounds are there to repair (see Open). Release 1.1 stays signed off: its clean
-rebuild at its own commit (R1) ended `SIGNOFF PASS`.
+capacitance limits that the ECO rounds are there to repair (see Open). A clean run of the tree fixes (A3,
+3fc599d) routed with no DRC and brought the SRAM clock advance to 0.990 to 1.111 ns, but stopped in its second
+ECO round, so no sign-off check judged it; e8301bb's change to the ECO round has not yet run to the end. Release 1.1 stays signed
+off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
 ## Release 2.0 targets
 
@@ -60,9 +62,13 @@ them. Release 2.0 changes two things (specification, sections Power, Scan and cl
   same unit one cycle ahead, and each gate closes only where its registers would hold or are not read before
   their next load.
 - A smaller clock tree: `sg13g2_buf_8` repeaters every 200 um and `sg13g2_buf_4` leaf drivers, where the tree
-  builder's own choice was `sg13g2_buf_16` every 100 um. The SRAM tap's root and row drivers became
-  `sg13g2_buf_16` to keep the SRAM clock ahead of the register leaves. This went through the design review
-  (TR1 to TR3 in doc/design_review.rst).
+  builder's own choice was `sg13g2_buf_16` every 100 um. This went through the design review (TR1 to TR3 in
+  doc/design_review.rst). A2 had `sg13g2_buf_16` SRAM tap root and rows; since 3fc599d they are
+  `sg13g2_buf_8` behind a delay line of three `sg13g2_buf_8`, and a register left on a trunk net more than
+  100 um from its driver gets its own `sg13g2_buf_4` (TR4 and TR5, recorded with A3's results, not reviewed
+  before the run).
+- Since e8301bb each ECO round removes chains of three or more rebuffer cells before its repair and repairs
+  setup without new buffers.
 
 The chip team takes every view again (GDS, netlist, SPEF, Liberty models, constraints) except the pins and the
 outline, which are release 1.1's (doc/integration.rst). No release 2.0 views have been written yet.
@@ -85,26 +91,41 @@ What was run (runs/power.rst, runs/runs.rst):
    that 7bf418c mends, the last on wire length and excepted endpoints that differ from release 1.1's record.
 4. A1 (gates, stock tree) and A2 (gates and the smaller tree) through the clock tree, and A2 through routing and
    sign-off, with the proof of its netlist against release 1.1's RTL (`make release-1-1-proof`).
+5. A3, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 3fc599d (tree fixes), from 08:52: clock tree
+   advance 0.938 ns with placement parasitics, global route setup -0.016 ns and hold +0.044 ns, detailed route
+   with 0 violations, ECO round 1 done. Round 1's setup repair strung its 45 new buffers in series on one path
+   in u_phase (setup -1.539 ns on the next extraction, against the +0.099 ns it reported), and round 2 stopped
+   on GRT-0703 inside repair_timing. On round 1's database the SRAM advance is 0.990 to 1.111 ns. Round 2
+   started again with e8301bb's flow/eco.tcl stopped at once on GRT-0703 in its new chain removal
+   (runs/power.rst, runs/power/a3_excerpts.txt).
 
 Open:
 
 - The estimate could not build either attempt's netlist: Verilator 5.046 stops with an internal error
-  (V3Localize) whenever tracing is on. The attempts were therefore not compared at the clock tree, and A2 was
-  judged by sign-off's power check after routing.
-- A2's ECO rounds (`make eco`) were started on its routed database and were stopped for this landing in round
-  1's routing, after its repair reported setup +0.100 ns and hold +0.050 ns on sign-off's SPEF. No sign-off has
-  judged a repaired database, so the setup, hold, slew and capacitance misses above stand. The clock slew miss at two writer clock pins comes from the
-  smaller leaf drivers and needs a fix in the tree step, not in the ECO.
+  (V3Localize, at the bench's clock process) whenever tracing is on. Three more tries on A2's netlist failed
+  the same way or with an unnamed internal fault: `-fno-localize`, SAIF without `--trace-underscore` and
+  `--trace-depth`, and a clock gate model sampled on the falling edge instead of a latch. The attempts were
+  therefore not compared at the clock tree, and A2 was judged by sign-off's power check after routing.
+- No sign-off has judged a repaired release 2.0 database, so A2's setup, hold, slew and capacitance misses above
+  stand. A2's ECO rounds were stopped in round 1; A3's stopped in round 2 (GRT-0703, after a 45-buffer chain).
+  e8301bb's chain step crashed on A3's round 1 database (GRT-0703 under the incremental global route) and
+  must move ahead of `global_route -start_incremental`; the flow's own routed database has no chain, so a
+  clean run should not reach it, but no round with `-skip_buffering` has run.
+- A2's clock slew miss (a register 584 um from its trunk buffer) is addressed in the tree step since 3fc599d
+  (8 registers moved onto their own leaf driver in A3), but no clock check has run on A3.
 - No clean `make signoff` of head has run, so head is not signed off, and no `signoff run --release` or `make
   handoff` has run for release 2.0.
 - The DRC deck's extra rule sets were not run on release 2.0's GDS.
-- The SRAM clock advance is 1.45 to 1.54 ns against the mean register leaf, above the specification's 1.0 ns. The
-  new gates made the register tree deeper while the faster tap root brought A_CLK forward; the tap's root and
-  rows should go back to `sg13g2_buf_8`. SRAM input hold and the read path gain from it, and nothing failed.
+- A2's SRAM clock advance was 1.45 to 1.54 ns against the mean register leaf, above the specification's 1.0 ns:
+  the new gates made the register tree deeper while the buf_16 tap root brought A_CLK forward. With 3fc599d's
+  delay line and buf_8 tap drivers, A3's round 1 database reads 0.990 to 1.111 ns (flow extraction); sign-off
+  and `make sram-hold` have not judged it.
 - A new mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1. It is argued equivalent for
   the same reason as the known `tag_d1[10]` (load previous) survivor in runs/mutants.rst; that argument was not
   re-checked for the gate.
-- signoff/pending lists A2's misses (slack, electrical, clocks, record and the SRAM advance); no clean run has judged head.
+- signoff/pending is empty since 77c15dd: a row under which nothing fails is a failure of its own, so A2's rows
+  would have failed a run in which the fixes work. A2's misses are listed here instead; no clean run has
+  judged head.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
   (TR3); `make sram-hold` does that through the hold slack, while measure-targets still takes the mean leaf.
 
