@@ -123,9 +123,10 @@ Open:
 - A new mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1. It is argued equivalent for
   the same reason as the known `tag_d1[10]` (load previous) survivor in runs/mutants.rst; that argument was not
   re-checked for the gate.
-- signoff/pending is empty since 77c15dd: a row under which nothing fails is a failure of its own, so A2's rows
-  would have failed a run in which the fixes work. A2's misses are listed here instead; no clean run has
-  judged head.
+- signoff/pending holds A2's misses (slack, electrical, clocks) and the record row, the latest that sign-off
+  judged on release 2.0. A row under which nothing fails is a failure of its own, so the list must be emptied
+  before the next clean run (77c15dd did so for A3). The SRAM advance row is gone: A3 measured 0.990 to
+  1.111 ns. No clean run has judged head.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
   (TR3); `make sram-hold` does that through the hold slack, while measure-targets still takes the mean leaf.
 
