@@ -244,7 +244,8 @@ route meets GRT-0703, and the chain step must move ahead of the incremental rout
 destroyed; that is not done. The sign-off checks that followed had no round 2 database and were stopped. The
 flow's own routed database (base/5_route) has no chain of three or more, so in a clean run the step finds
 nothing, and ``-skip_buffering`` keeps round 1 from building one; that too is reasoning, not a run. A3 measured
-no power: sign-off's power check did not run on it.
+no power: sign-off's power check did not run on it. runs/routed_a3_eco1.png is round 1's routed database
+drawn by ``make layout-png PNG_RESULTS=.../eco1 PNG_STAGE=6_final PNG_NAME=a3_eco1`` at 5d00ab2.
 
 Release 1.1 clean run (R1)
 --------------------------

@@ -8,9 +8,10 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed_a2.png)
+![cbt layout](runs/routed_a3_eco1.png)
 
-The picture is release 2.0's routed database from run A2 (runs/power.rst).
+The picture is release 2.0's latest routed database: run A3's ECO round 1 (eco1/6_final, 3fc599d), drawn by
+`make layout-png` (runs/power.rst). No sign-off check has judged it. A2's picture is runs/routed_a2.png.
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
 `integration.rst`). The RTL is in rtl/, the reference model and case generator in model/, the flow in flow/ and
