@@ -257,8 +257,8 @@ Runs
      - 0
      - not read
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - 808a326, 2d6a37e (empty pending, ECO chain step, records)
-     - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3) and 29 min (machine idle)
+     - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
+     - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
      - not timed
      - not timed
      - not timed
