@@ -25,6 +25,99 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Buffer chains
+# Setup repair can string dozens of rebuffer* cells in series on one net, each with one load. Run A3's first
+# round left 45 of them (about 5 ns) on the path to u_phase/y[2], which read -1.54 ns on the next extraction
+# although the round's own repair had reported +0.099 ns. Every chain of three or more such buffers goes before
+# the repair, which then works on the plain net.
+# remove_buffers is not used: under the incremental global route it makes the router merge the nets' routes,
+# and on A3's round 1 database that stopped with GRT-0703 (no segment at a pin); run before the incremental
+# route, it leaves the merged net's guides short of the far loads, and the incremental route does not mend
+# them. So the chain is spliced out by hand under the incremental route: the tail's loads move to the head's
+# input net, which the router then routes again, and the chain's cells and nets are deleted. The flow's own
+# routed database has no such chain, so the step finds nothing there.
+# Returns each chain as a list of its cells, head first.
+proc rebuffer_chains {block} {
+  set links {}
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+        dict set links [$inst getName] [[lindex $loads 0] getName]
+      }
+    }
+  }
+  # Chains from their heads: a linked buffer that no other linked buffer drives
+  set driven [dict values $links]
+  set chains {}
+  dict for {head next} $links {
+    if {$head in $driven} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $links [lindex $chain end]]} {
+      lappend chain [dict get $links [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      set cells {}
+      foreach name $chain {
+        lappend cells [$block findInst $name]
+      }
+      lappend chains $cells
+    }
+  }
+  return $chains
+}
+proc cell_net {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}
+        && (($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal]))} {
+      return [$iterm getNet]
+    }
+  }
+  error "eco: [$inst getName] has no [expr {$output ? {output} : {input}}] net"
+}
+set merged_nets {}
+set chain_count 0
+set chain_cells 0
+foreach chain [rebuffer_chains $block] {
+  set in_net [cell_net [lindex $chain 0] 0]
+  set nets {}
+  foreach inst $chain {
+    lappend nets [cell_net $inst 1]
+  }
+  if {[llength [[lindex $nets end] getBTerms]] > 0} {
+    error "eco: chain at [[lindex $chain 0] getName] drives a port"
+  }
+  foreach load [[lindex $nets end] getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $in_net
+    }
+  }
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  dict set merged_nets [$in_net getName] $in_net
+  incr chain_count
+  incr chain_cells [llength $chain]
+}
+puts "eco: $chain_count chains of three or more rebuffer cells ($chain_cells cells) spliced out"
+
 # Constraints and parasitics, as sign-off reads them
 # Placement estimates go in first and the extraction over them: nets that repair creates or changes are then
 # estimated from placement, where they would otherwise fall back to wire-load models (EST-0027) and come out
@@ -48,61 +141,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 source [file join [file dirname [info script]] clock_split.tcl]
 split_clock_nets eco_${round}_clock_split
 
-# Buffer chains
-# Setup repair can string dozens of rebuffer* cells in series on one net, each with one load. Run A3's first
-# round left 45 of them (about 5 ns) on the path to u_phase/y[2], which read -1.54 ns on the next extraction
-# although the round's own repair had reported +0.099 ns. Every chain of three or more such buffers goes before
-# the repair, which then works on the plain net.
-# Known fault: on A3's round 1 database remove_buffers here stopped with GRT-0703, since it runs under the
-# incremental global route; the step belongs ahead of global_route -start_incremental, with the merged nets'
-# wires destroyed. The flow's own routed database has no such chain, so the step removes nothing there.
-# Returns the chained cells as timing objects.
-proc rebuffer_chain_cells {} {
-  set cells {}
-  set links {}
-  foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
-    set inst [sta::sta_to_db_inst $cell]
-    dict set cells [$inst getName] $cell
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set loads {}
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isOutputSignal]} {
-          lappend loads [$load getInst]
-        }
-      }
-      if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
-        dict set links [$inst getName] [[lindex $loads 0] getName]
-      }
-    }
-  }
-  # Chains from their heads: a linked buffer that no other linked buffer drives
-  set driven [dict values $links]
-  set chain_cells {}
-  dict for {head next} $links {
-    if {$head in $driven} {
-      continue
-    }
-    set chain [list $head]
-    while {[dict exists $links [lindex $chain end]]} {
-      lappend chain [dict get $links [lindex $chain end]]
-    }
-    if {[llength $chain] >= 3} {
-      foreach name $chain {
-        lappend chain_cells [dict get $cells $name]
-      }
-    }
-  }
-  return $chain_cells
-}
-# remove_buffers with no argument strips every buffer, the clock tree too, so it runs only on a found chain.
-set chain_cells [rebuffer_chain_cells]
-if {[llength $chain_cells] > 0} {
-  remove_buffers {*}$chain_cells
-}
-puts "eco: [llength $chain_cells] rebuffer cells in chains of three or more removed"
 
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
@@ -132,9 +170,10 @@ foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
   incr sram_buffers
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
-# No new buffers on the setup side: buffering here built the chains above, and in A3's second round it
-# stopped on a net whose global route missed a pin (GRT-0703). Sizing, pin swaps and cloning remain.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -verbose
+# No new buffers on the setup side, and none removed: buffering here built the chains above, and in A3's second
+# round repair_timing stopped with GRT-0703, which the global router raises when it merges the routes of a
+# removed buffer's nets. Sizing, pin swaps and cloning remain.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalisation
@@ -154,7 +193,7 @@ foreach inst [$block getInsts] {
 check_placement
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
-set touched {}
+set touched $merged_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
