@@ -39,6 +39,12 @@ were read from the code instead, with these conclusions. Line numbers are those 
      - ``op_prev`` then loads every cycle. Outside a search the rows are gated to 0 and pass 0 refills the delay
        line with accumulation off; on short-pass A cycles the previous buffer is not read, and no lane
        accumulates from ``op_prev`` there. Equivalent.
+   * - ``cbt_read_mux.sv`` (release 2.0), ``u_prev_gate`` enable stuck at 1 (survivor 27 of A2's draw)
+     - ``tag_d3.ld_prev`` drives nothing but this gate's enable, so the mutant differs from the ``tag_d1[10]``
+       mutant above only in the two cycles after reset release, before a stuck ``tag_d1`` bit reaches
+       ``tag_d3``. In those cycles ``rd_data`` of every bank is 0, because ``sel_q`` resets to 0 and is set
+       only by a read, so ``op_prev`` loads its own reset value. From then on both mutants load ``op_prev`` in
+       every cycle, which the row above argues is not seen. Equivalent, by the same reading; not proved.
    * - ``cbt_reg_port.sv:37``, ``start`` stuck at 1 on the bundle load
      - The core reads the bundle only in its single access, which falls between the raised request level and the
        acknowledge. The interface requires the master to hold its request until ``reg_ack`` in that interval,
