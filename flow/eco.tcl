@@ -11,9 +11,10 @@ set round [file tail $out]
 
 # Corners
 source [file join [file dirname [info script]] corners.tcl]
-define_corners slow fast
+define_corners slow fast typ
 cbt_read_corner slow slow
 cbt_read_corner fast fast
+cbt_read_corner typ typ
 read_db $results/5_route.odb
 set block [ord::get_db_block]
 
@@ -130,6 +131,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow [cbt_extraction_file $spef_dir slow]
 read_spef -corner fast [cbt_extraction_file $spef_dir fast]
+read_spef -corner typ [cbt_extraction_file $spef_dir typ]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 report_worst_slack -max -digits 3
@@ -141,6 +143,72 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_
 source [file join [file dirname [info script]] clock_split.tcl]
 split_clock_nets eco_${round}_clock_split
 
+
+# Clock pin slew
+# Sign-off holds every clock pin to 150 ps at typical, and repair_design leaves clock nets alone. In the
+# preview of this round on A3's base, two lane result registers read 153 ps behind one leaf buffer. The
+# driver of each register clock pin over 135 ps at typical goes up one size, and the pins are read again,
+# since a larger leaf loads the net above it. SRAM clock pins are left out, because their taps set the SRAM
+# clock advance.
+proc typ_clock_slew {pin} {
+  array set keys {-corner typ}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+      if {![string is double -strict $slew]} {
+        error "eco: no typical slew at [get_full_name $pin] ($slew)"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc repair_clock_slew {limit} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set drivers {}
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+      if {![string match sg13g2_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+        continue
+      }
+      set slew [typ_clock_slew $pin]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew <= $limit} {
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "eco: clock pin [get_full_name $pin] has [llength $driver] drivers"
+      }
+      dict set drivers [get_cells -of_objects $driver] $pin
+    }
+    puts [format "eco: clock slew pass %d, worst %.1f ps at typical, %d drivers over %.0f ps" \
+      $pass [expr {$worst * 1000}] [dict size $drivers] [expr {$limit * 1000}]]
+    set grown 0
+    dict for {cell pin} $drivers {
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set size [lsearch $sizes $master]
+      if {$size < 0 || $size == [llength $sizes] - 1} {
+        puts "eco: clock slew at [get_full_name $pin] left, driver [get_full_name $cell] is $master"
+        continue
+      }
+      set larger [lindex $sizes [expr {$size + 1}]]
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      puts "eco: clock driver [get_full_name $cell] $master -> $larger for [get_full_name $pin]"
+      incr grown
+    }
+    incr resized $grown
+    if {$grown == 0} {
+      break
+    }
+  }
+  return $resized
+}
+puts "eco: [repair_clock_slew 0.135] clock drivers resized"
 
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
