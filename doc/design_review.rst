@@ -158,8 +158,10 @@ interface*. The bench runs named below are runs of the top-level testbench.
        1.1's 46.07 mW and labelled an estimate. Energy is a target too, and the ping and latency cycles stay
        release 1.1's.
      - Calibration line in the power record, and ``workload_energy_nj`` and the bench cycles in the README's
-       target table. The estimate could not build release 2.0's netlists (a simulator fault), so A2 was judged
-       by sign-off's power check after routing.
+       target table. The estimate could not build A1's and A2's netlists (a simulator fault, mended in
+       bd6bc2c's clock gate model), so A2 was judged by sign-off's power check after routing. A5's tree gave
+       32.952 mW estimated (``make power-estimate`` on A5's base/4_cts, 72d66ce), with the bench's cycles
+       unchanged.
    * - PR3
      - A gate for a bank read register near a strip end takes its enable and ``scan_en`` across 1.5 to 1.9 mm,
        timed at the gate's early clock pin, and the worst such check has +0.119 ns. Operand isolation would put a
@@ -169,7 +171,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
        the operand registers and the multipliers. SCE and GATE slack is reported at placement.
      - Placed-timing report of every SCE and GATE pin (``make report-place-timing``). After A2's tree the worst
        was -0.041 ns (``scan_en`` to the operand gate's SCE, which sign-off holds at 0 in func), and no GATE pin
-       failed.
+       failed. After A5's tree the worst SCE is -0.039 ns on the same gate and the worst GATE +1.591 ns
+       (``u_regs/u_config_gate``).
    * - PR4
      - A shallower tree or smaller clock buffers shorten the 2.08 to 2.40 ns insertion that the SRAM clock taps
        lead by about 1.0 ns. A_ADDR and A_DIN need up to 1.14 ns of hold at slow, so hold buffers on 608 inputs

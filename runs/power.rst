@@ -259,3 +259,63 @@ measure-targets and the SRAM hold report (runs/release_1_1/r1_signoff.txt). Its 
 S10's (the same MD5), its figures equal S10's (46.067 mW, setup +0.103 ns, hold +0.056 ns), and the frame DEF
 written from it equals the committed signoff/cbt_1_1_frame.def. This settles release 1.1's open item of a clean
 run at its own commit.
+
+Chain splice, and round 1 judged on A3's routed database
+--------------------------------------------------------
+
+74f1d6b moves the chain step ahead of the repair under the incremental global route, and splices each chain out
+by hand: the tail's loads move to the head's input net and the chain's cells and nets are deleted, so the
+router routes the merged net afresh from covering guides. ``remove_buffers`` was tried first in both places. Run
+after the incremental route's start it stopped on GRT-0703; run before it, it left the merged net's guides short
+of its far loads (``u_phase/_3060_/A`` uncovered), and with the guides cleared the net stayed unrouted. Setup
+repair also skips buffer removal since 74f1d6b, besides buffering.
+
+Two trials of 74f1d6b's flow/eco.tcl ran in scratch folders at 4 threads. Their build folders went with the
+machine that ran them, so the figures below are those read from their logs at the time.
+
+- On A3's round 1 database (the one with the 47-cell chain): 1 chain spliced, setup -1.539 ns before the step
+  and -0.221 ns after it, then +0.024 ns after repair (7 resized cells, 5 pin swaps, no buffer) and hold
+  +0.050 ns. 52 nets were routed again with 0 violations and no antenna miss.
+- Preview eco1b, one round on A3's routed database (base/5_route): before repair setup -0.825 ns and hold
+  -0.006 ns; repair_design resized 83 cells and added 136 buffers; setup repair resized 30 cells and swapped 8
+  pins with no buffer, and reported +0.099 ns; 655 nets were routed again. ``signoff run signoff/cbt.toml --only
+  parasitics,slack,electrical,clocks`` on the result (stage 5_route) gave parasitics and electrical PASS (19 of
+  19 items), and two misses:
+
+  .. code-block:: text
+
+     slack   setup -0.204 ns, func at slow, g_slot[1].g_beam[0].u_lane/enable_q -> acc_q[24], 9 endpoints, TNS -1.007
+             hold +0.028 ns
+     clocks  clock slew 153.01 ps against 150 at typical, g_slot[1].g_beam[0].u_lane/result_q[11] CLK (2 of 4787 pins)
+
+The setup miss is what the second round, on sign-off's SPEF of the first, is there to repair; the preview had no
+second round. The clock slew miss is outside every repair of the round, since repair_design leaves clock nets
+alone. 72d66ce adds a clock pin slew step ahead of the repair: the typical corner and its SPEF are loaded, and
+the driver of every register clock pin over 135 ps at typical goes up one size (``sg13g2_buf_4`` to
+``sg13g2_buf_8`` for the tree's leaves), up to three passes. It was tried only for its commands, on the flow's
+stock example through the clock tree with a forced 20 ps limit (8 leaf drivers resized, the slews read again),
+not on this design before the clean run A5.
+
+A4: clean run of 74f1d6b's ECO step, cut off
+---------------------------------------------
+
+A4 was ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of c86f9ae, started at 16:14. Its
+synthesis netlist and routed database (base/5_route.odb) were byte for byte A3's (the same MD5), so the flow
+repeats exactly at 8 threads. Its first ECO round started at 18:04, and the run ended with the machine before any
+sign-off check. Its round 1 ran eco1b's script on the same database, which has no clock slew step.
+
+Estimate of the gated netlists
+------------------------------
+
+bd6bc2c gives the netlist clock gate model (tb/clock_gate_model.sv) its gated clock as a signal of its own.
+Before, Verilator's gate optimisation traced every clock net behind a gate as ``CLK & enable_latched``, and
+Verilator 5.046 then placed the trace activity flag of the bench's clock process outside any function, the
+V3Localize internal error that kept the estimate from A1 and A2. The model's function is unchanged.
+
+With that model (on c86f9ae), ``make power-estimate`` ran on A3's round 1 final database in 1,064 s: 33.088 mW
+calibrated (33.538 raw). By class, raw: clock tree 8.347 mW, clock gates 0.077, registers 8.869, combinational
+9.293, SRAMs 6.939, leakage 0.013. Sign-off's figure for A2's routed database, the nearest measured, is
+32.997 mW. The same estimate on S10's database still gives 46.067 mW calibrated, so the calibration stands. The
+netlist build with Verilator's gate optimisation off (``-fno-gate``) also works, more slowly. Tracing a part of
+the design only (``--trace-depth``) still faults, which we have not mended. The estimate was not run at the clock
+tree of any release 2.0 attempt.

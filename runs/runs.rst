@@ -256,9 +256,36 @@ Runs
      - 0
      - 0
      - not read
+   * - A4, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` with the chain splice (runs/power.rst)
+     - c86f9ae
+     - routed, database byte for byte A3's; cut off with the machine in ECO round 1; no sign-off check ran
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - not read
+   * - eco1b, 74f1d6b's ECO round on A3's routed database, scratch, 4 threads; `signoff run --only parasitics,slack,electrical,clocks` (runs/power.rst)
+     - 74f1d6b
+     - one ECO round: electrical passed; setup -0.204 ns and clock slew 153 ps at 2 pins failed
+     - -0.204
+     - -1.007 (9 endpoints)
+     - +0.028
+     - not read
+     - not read
+     - not read
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - 72d66ce (clock gate model, ECO clock slew step)
+     - the same steps: passed in 21 min, beside A5 at 8 threads
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
      - not timed
      - not timed
      - not timed
