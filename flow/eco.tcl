@@ -210,6 +210,16 @@ proc repair_clock_slew {limit} {
 }
 puts "eco: [repair_clock_slew 0.135] clock drivers resized"
 
+# A cell swapped outside the resizer leaves the parasitics estimate out of step with the netlist, and
+# repair_design then stops with EST-0104 (A5's first round). So the estimate and the extraction are read
+# again, in the order above.
+estimate_parasitics -placement
+read_spef -corner slow [cbt_extraction_file $spef_dir slow]
+read_spef -corner fast [cbt_extraction_file $spef_dir fast]
+read_spef -corner typ [cbt_extraction_file $spef_dir typ]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
 # nets that this round routes afresh.

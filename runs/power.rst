@@ -319,3 +319,41 @@ calibrated (33.538 raw). By class, raw: clock tree 8.347 mW, clock gates 0.077, 
 netlist build with Verilator's gate optimisation off (``-fno-gate``) also works, more slowly. Tracing a part of
 the design only (``--trace-depth``) still faults, which we have not mended. The estimate was not run at the clock
 tree of any release 2.0 attempt.
+
+A5: clean run of the clock slew step
+------------------------------------
+
+A5 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 72d66ce with an empty build folder,
+started at 18:55. Against A4 it adds the ECO clock pin slew step and bd6bc2c's clock gate model.
+
+At the clock tree, on a copy of A5's base/4_cts.odb in a second clone at 72d66ce:
+
+- ``make power-estimate`` gives 32.952 mW calibrated (33.399 raw) and 28,704 nJ on the workload, with the bench
+  passing at 19,526 ping and 17,616 result latency cycles (runs/power/estimate_a5_cts.txt). By class, raw: clock
+  tree 8.346 mW, clock gates 0.077, register clock pins 5.542, register data 3.347, combinational 9.134, SRAMs
+  6.939, leakage 0.013. Against the folded design's 46.066 mW at the same stage (F1) that is 28.5% lower. 70.4%
+  of register clock edges are gated off (52.9% in release 1.1).
+- ``make report-place-timing PLACE_TIMING_STAGE=4_cts`` gives a worst setup slack of -0.039 ns, on
+  ``scan_en`` to ``u_read_mux/u_prev_gate``'s SCE, a path that sign-off holds at 0 in func. The worst GATE pin
+  has +1.591 ns (``u_regs/u_config_gate``). Every gated branch arrives within -0.374 to +0.089 ns of the free
+  leaves' mean of 2.753 ns (runs/power/a5_cts_gate_slack.txt). In the second clone the target first stopped
+  because its reports folder did not exist yet; the Makefile target does not create it.
+
+A5's routed database (base/5_route.odb, 0 violations after detailed routing at 20:34) is byte for byte A3's and
+A4's. Its first ECO round then stopped at 20:38, three minutes in:
+
+.. code-block:: text
+
+   worst slack max -0.825
+   worst slack min -0.006
+   eco: clock slew pass 1, worst 150.1 ps at typical, 3 drivers over 135 ps
+   eco: clock driver clkbuf_3_7_0_g_slot[1].g_beam[0].u_lane/result_clk sg13g2_buf_8 -> sg13g2_buf_16 for ...
+   eco: clock slew pass 2, worst 130.5 ps at typical, 0 drivers over 135 ps
+   eco: 3 clock drivers resized
+   [ERROR EST-0104] inconsistent parasitics state
+
+The step found the lane result trees' leaf drivers (``sg13g2_buf_8`` there, not ``sg13g2_buf_4``) and brought
+the worst clock pin from 150.1 to 130.5 ps, but the cells it swapped with ``replace_cell``, outside the
+resizer, left the parasitics estimate out of step with the netlist, and repair_design refused to start. The
+command trial on the stock example had stopped before any repair, so it could not show this. A5's make ended
+there with no sign-off check.
