@@ -79,8 +79,9 @@ finish: route
 
 # Scripted ECO rounds on the routed database, each with sign-off's parasitics of the database before it.
 # The flow's finish stage fills and streams each round's variant; sign-off reads the last one.
-# A third round follows because the second reroutes the nets of the cells it resizes, and on A5 one of them
-# (u_phase/_2672_, a sg13g2_nand3_1 on 69 fF) left setup at -0.126 ns by sign-off's extraction.
+# A third round follows because a round times the nets it routes again from placement estimates. On A5 the
+# second round reported +0.058 ns at u_phase/y[25], and sign-off's extraction then read -0.126 ns there
+# (u_phase/_2672_, a sg13g2_nand3_1 on 69 fF).
 ECO_WORK := $(BUILD)/eco
 ECO_START := base
 ECO_ROUNDS := eco1 eco2 eco3

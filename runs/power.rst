@@ -357,3 +357,32 @@ the worst clock pin from 150.1 to 130.5 ps, but the cells it swapped with ``repl
 resizer, left the parasitics estimate out of step with the netlist, and repair_design refused to start. The
 command trial on the stock example had stopped before any repair, so it could not show this. A5's make ended
 there with no sign-off check.
+
+79034fd reads the estimate and the extraction again after the clock slew step. On A5's routed database the
+first round then ran through repair_design in a scratch session (83 resized cells and 136 buffers, as in eco1b),
+and A5 went on from its own routed database at 21:01 with that commit (``make signoff SIGNOFF_ARGS=--record
+NUM_CORES=8 -o route -o cts -o place -o floorplan -o synth -o setup``, called A5b below). The routed database
+is the one a clean run of 79034fd would build, since no file that the flow reads before the ECO rounds changed,
+but A5b is not a clean run.
+
+.. list-table:: A5b's ECO rounds, func at slow, on sign-off's SPEF of the round's start (flow/eco.tcl's own figures)
+   :header-rows: 1
+
+   * - Round
+     - Setup, hold before (ns)
+     - Clock slew step
+     - repair_design
+     - Setup repair
+     - Nets routed again
+   * - eco1
+     - -0.825, -0.006
+     - 3 leaf drivers of lane result trees ``sg13g2_buf_8`` to ``sg13g2_buf_16``, worst pin 150.1 to 130.5 ps
+     - 83 resized, 136 buffers
+     - 30 resized, 8 pin swaps, reported +0.099; hold +0.050 with 1 buffer
+     - 660, two antenna rounds
+   * - eco2
+     - -0.394, +0.030
+     - none over 135 ps (worst 116.8 ps)
+     - 15 buffers on 24 nets
+     - 6 resized, 4 pin swaps, reported +0.058 (``u_phase/y[25]``); hold +0.050 with 1 buffer
+     - 50, one antenna round
