@@ -17,11 +17,12 @@ the SPEF, the Liberty models and the GDS, and keeps the LEF and the floorplan of
 
 Release 2.0 is in progress and is not yet a block that the chip can take. It has release 1.1's function, ports,
 pins, pin order and outline, which sign-off's `frozen` check confirmed against release 1.1's die, rows and pins
-on its first routed database (run A2, runs/power.rst), and draws 33.0 mW on the workload against 46.1 mW. Its
-cells, placement, clock tree and routing are new, so once it is signed off the chip team takes every view
-again (GDS, LEF, netlist, SPEF, Liberty models and constraints) and keeps only the pins and the outline. Its
-register leaves arrive later (mean 2.56 ns at slow, against 2.27 ns), so the Liberty models must come from
-release 2.0's own hand-off run. The rest of these notes describe release 1.1.
+on its latest database (run A5b, runs/power.rst), and draws 33.1 mW on the workload against 46.1 mW. That
+database still misses setup by 0.103 ns at one endpoint, so it is not signed off. Its cells, placement, clock
+tree and routing are new, so once it is signed off the chip team takes every view again (GDS, LEF, netlist,
+SPEF, Liberty models and constraints) and keeps only the pins and the outline. Its register leaves arrive later
+(mean 2.55 ns at slow in A5b, against 2.27 ns), so the Liberty models must come from release 2.0's own
+hand-off run. The rest of these notes describe release 1.1.
 
 Every measured figure below names the run that made it. S10 is one `make signoff` in a clean checkout at
 217846d that rebuilt release 1.0's database and applied the ECO, S11 is release 1.1's `signoff run --release`

@@ -386,3 +386,130 @@ but A5b is not a clean run.
      - 15 buffers on 24 nets
      - 6 resized, 4 pin swaps, reported +0.058 (``u_phase/y[25]``); hold +0.050 with 1 buffer
      - 50, one antenna round
+
+Extra DRC rule sets
+-------------------
+
+The DRC deck's extra rule sets ran once, on A5b's round 1 GDS (eco1/6_final.gds), with ``signoff run
+<scratch copy of signoff/cbt.toml with extra_rules = true> --only drc -j 5 -D variant=eco1`` beside A5b alone,
+from 22:07. It was stopped at 22:58, when A5b's third round needed the cores, so it covers round 1's GDS, not the
+final one. What finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule set
+     - Result
+   * - LU.a
+     - 0 markers, 1,314 s
+   * - LU.d
+     - 0 markers, 1,606 s
+   * - Metal extra rules (88)
+     - 0 markers, 658 s
+   * - Front-end extra rules (179)
+     - still running after 42 minutes, no result
+   * - LU.c, LU.c1
+     - still running after 42 minutes, no result
+   * - LU.d1
+     - not started
+
+Round 2's sign-off (runs/power/a5b_eco2_signoff.txt) ended ``SIGNOFF FAIL cbt (not signed off): 30 passed;
+failed: slack; not applicable: rebuilt, levels, record``. Setup missed by 0.126 ns at one endpoint,
+``u_phase/y[25]``, where round 2 had reported +0.058 ns; its largest stage is ``u_phase/_2672_``, a
+``sg13g2_nand3_1`` driving 69.4 fF in 0.833 ns. Clocks (clock slew 116.7 ps), electrical, hold (+0.034 ns),
+frozen, both planted faults, DRC, LVS and IR passed, and so did the project's scripts. 96fed0b adds a third
+round. It started from round 2's database at 23:01, read the same -0.126 ns on sign-off's SPEF, resized one
+cell, swapped pins on three, reported +0.072 ns and routed 9 nets again.
+
+A5b's third round, signed off
+-----------------------------
+
+``make signoff-checks SIGNOFF_ARGS=--record NUM_CORES=8`` at 907fc30 on round 3's database
+(runs/power/a5b_signoff.txt) ended ``SIGNOFF FAIL cbt (not signed off): 29 passed; failed: slack, faults; not
+applicable: rebuilt, levels, record``:
+
+- slack: setup -0.103 ns at the same endpoint, with ``u_phase/_2672_`` unchanged (69.6 fF, 0.835 ns). The
+  round's repair had not resized that cell; its figure of +0.072 ns came from the sizes and pin swaps elsewhere
+  on the path, timed with the changed nets' placement estimates. Hold is +0.036 ns at fast.
+- faults: ``busy_gap`` gave "no item of bench went from pass to fail", while the fault's bench run failed the
+  status_poll case with two idle STATUS reads inside a ping, as in round 2's sign-off, where the check passed.
+  ``make release-1-1-proof`` and ``make handoff`` ran in the same build folder at the same time. We have not
+  found the cause.
+
+Everything else passed: clocks (clock slew 116.7 ps at typical), electrical (19 of 19), frozen (ports, pins,
+pin order and outline unchanged; 52,050 cells added against the frame, 0 removed, resized or moved), power,
+equiv, rtl, gatesim, crossings, coverage (97.7% lines, 95.7% branches), mutants (26 of 30, 16 of 20), DRC (0),
+LVS, IR drop (0.088%, 1.05 mV) and routing. The project's scripts passed: scan shift through 8 chains,
+four-state, measure-targets (SRAM advance 1.000 to 1.097 ns on the mean register leaf) and the SRAM hold report
+(A_ADDR +0.497 ns at slow with one hold buffer next to the pins).
+
+.. list-table:: Sign-off's power on the workload at typical, mW (runs/power/signoff_s10.txt and signoff_a5b.txt)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (S10)
+     - F1 (folded, no power change)
+     - A2 (routed, no ECO round)
+     - A5b (third ECO round)
+   * - Clock tree (cells and clock nets)
+     - 18.064
+     - 18.154
+     - 8.312
+     - 8.326
+   * - Clock gates
+     - 0.040
+     - not split out
+     - 0.077
+     - 0.077
+   * - Registers
+     - 12.142
+     - 12.151
+     - 9.063
+     - 9.059
+   * - Combinational
+     - 8.847
+     - 8.886
+     - 8.573
+     - 8.672
+   * - SRAMs
+     - 6.959
+     - 6.959
+     - 6.960
+     - 6.960
+   * - Leakage
+     - 0.014
+     - not split out
+     - 0.013
+     - 0.013
+   * - Total
+     - 46.067
+     - 46.205
+     - 32.997
+     - 33.108
+
+A5b draws 33.108 mW, 28.1% below release 1.1 and 28.3% below F1, and 28,840 nJ on the workload (71.9% of
+release 1.1's 40,128 nJ), with the ping and latency cycles unchanged. The estimate at A5's clock tree, 32.952 mW,
+was within 0.5% of it. Setup and hold at each corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup, hold
+     - Typical setup, hold
+     - Fast setup, hold
+   * - func
+     - -0.103, +0.153
+     - +2.029, +0.084
+     - +2.995, +0.036
+   * - shift
+     - +28.827, +0.153
+     - +29.705, +0.084
+     - +30.173, +0.036
+
+On the same database, ``make release-1-1-proof`` (runs/power/a5b_proof_1_1.txt) found exactly the 512 bank
+output registers with a different next state, as for A2, and ``make handoff`` wrote the views. The hand-off
+constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (``make handoff-check``),
+and ``make handoff-check-refuses`` refused its two bad inputs. The Liberty models agreed with the block in 330 of
+330 figures within 5 ps, worst 3.81 ps (``make handoff-model-check``). runs/routed_a5b.png is the final database drawn
+by ``make layout-png``. No ``signoff run --release`` ran, since the database fails sign-off.

@@ -274,12 +274,30 @@ Runs
      - not read
      - not read
      - not read
+   * - A5, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` with the ECO clock slew step (runs/power.rst)
+     - 72d66ce
+     - routed (0 violations, byte for byte A3's database); stopped in ECO round 1 on EST-0104 after the clock slew step; estimate at the tree 32.952 mW
+     - -0.039 (tree, placement parasitics)
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - not read
+   * - A5b, A5's routed database on: ECO rounds 1 and 2 with `make signoff` (79034fd), round 3 with `make eco` (96fed0b), `make signoff-checks`, proof, hand-off (907fc30) (runs/power.rst)
+     - 79034fd, 96fed0b, 907fc30
+     - round 2: SIGNOFF FAIL, 30 passed, slack failed (-0.126 ns); round 3: SIGNOFF FAIL, 29 passed, slack (-0.103 ns, 1 endpoint) and faults failed; power 33.108 mW; scripts, proof (512 bank registers as designed) and hand-off checks pass
+     - -0.103
+     - -0.103 (1 endpoint)
+     - +0.036
+     - 0
+     - 0
+     - 766,341 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - 72d66ce (clock gate model, ECO clock slew step)
-     - the same steps: passed in 21 min, beside A5 at 8 threads
+     - 72d66ce (clock gate model, ECO clock slew step), 79034fd (estimate read again after that step)
+     - the same steps: passed in 21 and 23 min, beside A5 and A5b at 8 threads
      - not timed
      - not timed
      - not timed

@@ -8,10 +8,10 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed_a3_eco1.png)
+![cbt layout](runs/routed_a5b.png)
 
-The picture is release 2.0's latest routed database: run A3's ECO round 1 (eco1/6_final, 3fc599d), drawn by
-`make layout-png` (runs/power.rst). No sign-off check has judged it. A2's picture is runs/routed_a2.png.
+The picture is release 2.0's latest database, A5b's third ECO round (eco3/6_final at 907fc30), drawn by `make layout-png`. A2's routed database is
+runs/routed_a2.png and A3's first ECO round runs/routed_a3_eco1.png.
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
 `integration.rst`). The RTL is in rtl/, the reference model and case generator in model/, the flow in flow/ and
@@ -20,59 +20,56 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 ## Status
 
 Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
-outline. It is not signed off. Its first routed database (run A2, before the scripted ECO rounds) cuts the
-workload's power from 46.07 to 33.00 mW by sign-off's own power check, and misses setup, hold, slew and
-capacitance limits that the ECO rounds are there to repair (see Open). A clean run of the tree fixes (A3,
-3fc599d) routed with no DRC and brought the SRAM clock advance to 0.990 to 1.111 ns, but stopped in its second
-ECO round, so no sign-off check judged it; e8301bb's change to the ECO round has not yet run to the end. Release 1.1 stays signed
-off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
+outline. It is not signed off. Its latest database, A5b's third ECO round, misses sign-off's setup check by 0.103 ns at one endpoint of 15,040 and passes every other target; sign-off's planted-fault check also failed in that run (see Open). It cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy from 40,128 to 28,840 nJ. A5b is not a clean run: it went on from a clean run's routed database (A5, 72d66ce) after that run stopped in its first ECO round, so head has no clean `make signoff` yet, and no `signoff run --release`.
+
+Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
 ## Release 2.0 targets
 
-Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte. Release
-2.0's are from A2: `make route` and `make finish` on ba64d3a's files, then `make signoff-checks` on that routed
-database at f129483 (no ECO round, 4 threads to routing).
+Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte.
+Release 2.0's are from A5b: A5, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 72d66ce, routed
+and stopped in its first ECO round; A5b went on from that routed database with 79034fd's ECO rounds and
+sign-off. The figures are from sign-off and the project's scripts on A5b's third round (eco3/6_final, 907fc30), run A5b in runs/power.rst.
 
-| target | specification | release 1.1 (S10, R1) | release 2.0 (A2) |
+| target | specification | release 1.1 (S10, R1) | release 2.0 (A5b) |
 |---|---|---|---|
-| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 32.997 mW |
-| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,744 nJ (71.6%) |
-| clock power | reported | 18.11 mW | 8.39 mW |
-| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench and gate-level bench) |
-| function | exactly release 1.1's; registers that differ listed with the reason | | proof against release 1.1's RTL: 512 bank output registers differ, as designed (below); all others equal |
-| ports, pins, pin order, outline | release 1.1's | | 0 changes to ports, pins, pin order and outline (`frozen` against the frame DEF, at 7bf418c) |
-| setup, func at slow | 0 or better | +0.103 ns | -0.621 ns, 129 endpoints (lane enable to accumulator) |
-| hold at fast | 0 or better | +0.056 ns | -0.008 ns, 2 endpoints (scan data into an operand register) |
-| slew and capacitance | Liberty limits | met | 118 pins over slew (read mux, 4.03 ns against 2.51), 28 over capacitance (sequencer read address, 402 fF against 300) at slow |
-| clock slew | 150 ps at typical | met | 190 ps at 2 clock pins (writer) |
-| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.45 to 1.54 ns (above the target, see Open), 0.047 ns |
-| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.942 ns slow, +0.342 ns fast, with no hold buffers |
-| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.089% worst rail; DRC (main rule sets) and LVS clean |
+| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.108 mW (F1: 46.205) |
+| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,840 nJ (71.9%) |
+| clock power | reported | 18.11 mW | 8.43 mW |
+| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench) |
+| function | exactly release 1.1's; registers that differ listed with the reason | | proof against release 1.1's RTL on A5b's netlist: only the 512 bank output registers differ, as designed (see Open); 30 registers undecided in `rtl`, as in release 1.1 |
+| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,050 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs |
+| setup, func at slow | 0 or better | +0.103 ns | -0.103 ns, 1 of 15,040 endpoints (u_phase/operation[1] to u_phase/y[25]); typical +2.029, fast +2.995; shift +28.827 |
+| hold at fast | 0 or better | +0.056 ns | +0.036 ns at fast, +0.084 typical, +0.153 slow, in func and shift |
+| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items) |
+| clock slew | 150 ps at typical | met | 116.7 ps |
+| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.000 to 1.097 ns on the mean register leaf, A_CLK slew 0.048 ns at slow |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.496 ns slow, +0.193 ns fast, with 1 hold buffer next to the pins (+0.340 and +0.133 without) |
+| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean |
 | coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | not signed off: A2 `SIGNOFF FAIL cbt: 26 passed; failed: frozen, slack, clocks, electrical, faults, record`; frozen and faults then passed at 7bf418c |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | not signed off: A5b `SIGNOFF FAIL cbt (not signed off): 29 passed; failed: slack, faults; not applicable: rebuilt, levels, record` |
 
 ## Release 2.0
 
 Release 1.1 spent 18.1 of its 46.1 mW in the clock tree and 9 mW more in register clock pins, while the banks,
 the read mux, the sequencer and the port were clocked in every cycle and the lanes' result registers in 87% of
-them. Release 2.0 changes two things (specification, sections Power, Scan and clock gating, Clock tree):
+them. Release 2.0 changes three things (specification, sections Power, Scan and clock gating, Clock tree):
 
 - 19 new clock gates over 1,152 registers: the bank output registers (on their read flag), the lane result
   registers (on the dump flag, behind the lane gate), the read mux operand registers (on their load flags, which
   also removes their hold multiplexers) and the read-data hold register. Each enable comes from a flop of the
   same unit one cycle ahead, and each gate closes only where its registers would hold or are not read before
-  their next load.
+  their next load. In A5's estimate 70.4% of register clock edges are gated off, against 52.9% in release 1.1.
 - A smaller clock tree: `sg13g2_buf_8` repeaters every 200 um and `sg13g2_buf_4` leaf drivers, where the tree
-  builder's own choice was `sg13g2_buf_16` every 100 um. This went through the design review (TR1 to TR3 in
-  doc/design_review.rst). A2 had `sg13g2_buf_16` SRAM tap root and rows; since 3fc599d they are
+  builder's own choice was `sg13g2_buf_16` every 100 um (design review TR1 to TR3). The SRAM taps are
   `sg13g2_buf_8` behind a delay line of three `sg13g2_buf_8`, and a register left on a trunk net more than
-  100 um from its driver gets its own `sg13g2_buf_4` (TR4 and TR5, recorded with A3's results, not reviewed
-  before the run).
-- Since e8301bb each ECO round removes chains of three or more rebuffer cells before its repair and repairs
-  setup without new buffers.
+  100 um from its driver gets its own `sg13g2_buf_4` (TR4 and TR5).
+- Scripted ECO rounds on the routed database: chains of three or more rebuffer cells are spliced out
+  before the repair, setup is repaired without new or removed buffers, and the leaf driver of any register
+  clock pin over 135 ps at typical goes up one size. Three rounds run since 96fed0b, because each round times the nets it routes again from placement estimates.
 
-The chip team takes every view again (GDS, netlist, SPEF, Liberty models, constraints) except the pins and the
-outline, which are release 1.1's (doc/integration.rst). No release 2.0 views have been written yet.
+The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
+the outline, which are release 1.1's (doc/integration.rst). A5b's views were written by `make handoff`, and the stand-alone constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models agreed with the block in 330 of 330 figures within 5 ps, worst 3.81 ps (`make handoff-model-check`). They are not a release, because the database is not signed off.
 
 The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
 final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
@@ -80,56 +77,58 @@ final database; the floorplan reads the die from it, and sign-off's `frozen` che
 What was run (runs/power.rst, runs/runs.rst):
 
 1. R1, release 1.1's clean `make signoff SIGNOFF_ARGS=--record` at 7386818, under a parent lock that holds only
-   the limits: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`, with `lock`, `frozen` and
-   both planted faults passed, and the project's scripts passed. Its final database equals S10's byte for byte,
-   and the frame DEF written from it equals the committed one.
+   the limits: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`. Its final database equals
+   S10's byte for byte, and the frame DEF written from it equals the committed one.
 2. The power baseline by class and unit from S10's sign-off table, and the project's estimate
    (`make power-estimate`), calibrated once on S10's database to 46.07 mW with one factor (every class within 7%).
-3. F1, the folded design (3c11806) through head's flow with no power change, in a clean clone at 4 threads,
-   with both ECO rounds: 46.07 mW estimated after the clock tree and 46.205 mW by sign-off's power check on its
-   final database, so the new placement alone moved power by +0.14 mW. Against F1, A2 saves 28.6%. F1's sign-off
-   ended `SIGNOFF FAIL cbt: 29 passed; failed: frozen, faults, record`: the first two on the configuration faults
-   that 7bf418c mends, the last on wire length and excepted endpoints that differ from release 1.1's record.
+3. F1, the folded design (3c11806) through head's flow with no power change: 46.205 mW by sign-off's power
+   check, so the new placement alone moved power by +0.14 mW.
 4. A1 (gates, stock tree) and A2 (gates and the smaller tree) through the clock tree, and A2 through routing and
-   sign-off, with the proof of its netlist against release 1.1's RTL (`make release-1-1-proof`).
-5. A3, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 3fc599d (tree fixes), from 08:52: clock tree
-   advance 0.938 ns with placement parasitics, global route setup -0.016 ns and hold +0.044 ns, detailed route
-   with 0 violations, ECO round 1 done. Round 1's setup repair strung its 45 new buffers in series on one path
-   in u_phase (setup -1.539 ns on the next extraction, against the +0.099 ns it reported), and round 2 stopped
-   on GRT-0703 inside repair_timing. On round 1's database the SRAM advance is 0.990 to 1.111 ns. Round 2
-   started again with e8301bb's flow/eco.tcl stopped at once on GRT-0703 in its new chain removal
-   (runs/power.rst, runs/power/a3_excerpts.txt).
+   sign-off (32.997 mW, setup -0.621 ns before any ECO round), with the proof of its netlist against release
+   1.1's RTL (`make release-1-1-proof`).
+5. A3 and A4, clean runs of the tree fixes, which routed and stopped in their ECO rounds (a 45-buffer chain, then
+   the machine's end), and eco1b, one round of the chain splice on A3's routed database, judged by sign-off:
+   setup -0.204 ns and a clock slew of 153 ps.
+6. A5, a clean run of 72d66ce: estimate at the clock tree 32.952 mW, routed with 0 violations (byte for byte
+   A3's routed database), stopped in its first ECO round on EST-0104 after the new clock slew step.
+7. A5b, from A5's routed database with 79034fd: round 1 and round 2, then the full sign-off and the project's
+   scripts on round 2: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack; not applicable: rebuilt,
+   levels, record`, setup -0.126 ns at one endpoint (u_phase/y[25]), everything else passed. A5b's third round (96fed0b) and the full sign-off and scripts on it (907fc30): `SIGNOFF FAIL cbt (not signed off): 29 passed; failed: slack, faults`, setup -0.103 ns at the same endpoint, and every project script passed (scan shift through 8 chains, four-state, measure-targets, SRAM hold). `make release-1-1-proof`, `make handoff` and the hand-off checks ran on the same database.
+8. The DRC deck's extra rule sets on A5b's round 1 GDS, beside A5b, stopped after 51 minutes: LU.a, LU.d and the
+   88 metal extra rules finished with 0 markers; the front-end set (179 rules), LU.c, LU.c1 and LU.d1 did not
+   finish.
 
 Open:
 
-- The estimate could not build either attempt's netlist: Verilator 5.046 stops with an internal error
-  (V3Localize, at the bench's clock process) whenever tracing is on. Three more tries on A2's netlist failed
-  the same way or with an unnamed internal fault: `-fno-localize`, SAIF without `--trace-underscore` and
-  `--trace-depth`, and a clock gate model sampled on the falling edge instead of a latch. The attempts were
-  therefore not compared at the clock tree, and A2 was judged by sign-off's power check after routing.
-- No sign-off has judged a repaired release 2.0 database, so A2's setup, hold, slew and capacitance misses above
-  stand. A2's ECO rounds were stopped in round 1; A3's stopped in round 2 (GRT-0703, after a 45-buffer chain).
-  e8301bb's chain step crashed on A3's round 1 database (GRT-0703 under the incremental global route) and
-  must move ahead of `global_route -start_incremental`; the flow's own routed database has no chain, so a
-  clean run should not reach it, but no round with `-skip_buffering` has run.
-- A2's clock slew miss (a register 584 um from its trunk buffer) is addressed in the tree step since 3fc599d
-  (8 registers moved onto their own leaf driver in A3), but no clock check has run on A3.
-- No clean `make signoff` of head has run, so head is not signed off, and no `signoff run --release` or `make
-  handoff` has run for release 2.0.
-- The DRC deck's extra rule sets were not run on release 2.0's GDS.
-- A2's SRAM clock advance was 1.45 to 1.54 ns against the mean register leaf, above the specification's 1.0 ns:
-  the new gates made the register tree deeper while the buf_16 tap root brought A_CLK forward. With 3fc599d's
-  delay line and buf_8 tap drivers, A3's round 1 database reads 0.990 to 1.111 ns (flow extraction); sign-off
-  and `make sram-hold` have not judged it.
-- A new mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1. It is argued equivalent for
-  the same reason as the known `tag_d1[10]` (load previous) survivor in runs/mutants.rst; that argument was not
-  re-checked for the gate.
-- signoff/pending holds A2's misses (slack, electrical, clocks) and the record row, the latest that sign-off
-  judged on release 2.0. A row under which nothing fails is a failure of its own, so the list must be emptied
-  before the next clean run (77c15dd did so for A3). The SRAM advance row is gone: A3 measured 0.990 to
-  1.111 ns. No clean run has judged head.
+- Setup misses by 0.103 ns at one endpoint, u_phase/y[25] from u_phase/operation[1], in func at slow. The path's
+  largest stage is u_phase/_2672_, a `sg13g2_nand3_1` driving 69.6 fF in 0.835 ns. The second and third ECO
+  rounds reported +0.058 and +0.072 ns there on their own timing, after sizing and pin swaps, and sign-off's
+  extraction of their routed results read -0.126 and -0.103 ns. So a round's view of the nets it changes is too
+  optimistic, and _2672_ itself was never resized. The next step is to time each round's routed result on its
+  own extraction before it is written, or to let a late round buffer or size that stage; neither has run. The
+  row stands in signoff/pending.
+- Sign-off's planted-fault check failed on `busy_gap` in A5b's last sign-off with "no item of bench went from
+  pass to fail", although the fault's own bench run failed the status_poll case exactly as in the round 2
+  sign-off, where the check passed. `make release-1-1-proof` and `make handoff` were writing into the same
+  build folder during that sign-off, which is the only difference we know of; the cause is not established.
+  The row stands in signoff/pending.
+- No clean `make signoff` of head has run to the end: A5 stopped in its first ECO round, and A5b continued
+  from its routed database. So no `signoff run --release` has run on release 2.0, and Done's clean run is
+  still to do (about 3 h 30 min at 8 threads, with three ECO rounds).
+- The proof against release 1.1's RTL on A5b's netlist (runs/power/a5b_proof_1_1.txt) found exactly the 512
+  bank output registers (`dout_q`) with a different next state, as designed: release 1.1 loaded them in every
+  cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the cycle
+  after a load. In `rtl` 30 registers are undecided (24 lane product bits, 3 in u_phase, 3 in u_resolver) and rest on random runs, as in release 1.1.
+- The DRC deck's extra rule sets ran on round 1's GDS, not the final one, and were stopped before the
+  front-end set, LU.c, LU.c1 and LU.d1 finished (runs/power.rst).
+- A mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1, argued equivalent in
+  runs/mutants.rst and not proved.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
   (TR3); `make sram-hold` does that through the hold slack, while measure-targets still takes the mean leaf.
+- The netlist estimate still faults when only part of the design is traced (`--trace-depth`), and `make
+  report-place-timing` stops in a build folder that has no reports folder yet.
+- runs/signoff.csv still holds release 1.1's recorded figures; A5b's `--record` wrote release 2.0's in its own
+  clone, and they are not committed, since A5b is not a clean run.
 
 ## Release 1.1 sign-off
 
@@ -288,8 +287,8 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 
 ## Building
 
-`make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the two scripted
-ECO rounds on the routed database, 3 h 5 min on 8 threads for release 1.0 in S10). `make signoff` adds the full
+`make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the three scripted
+ECO rounds on the routed database; release 1.0's two rounds took 3 h 5 min on 8 threads in S10). `make signoff` adds the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
 hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
 On an existing build, `make signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and
