@@ -250,8 +250,11 @@ foreach pin_name [regexp -all -inline {\S+/u_macro/A_DOUT\[\d+\]} $report] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 # No new buffers on the setup side, and none removed: buffering here built the chains above, and in A3's second
 # round repair_timing stopped with GRT-0703, which the global router raises when it merges the routes of a
-# removed buffer's nets. Sizing, pin swaps and cloning remain.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+# removed buffer's nets. No pin swaps either: a swapped net loses its extracted parasitics and is timed from
+# placement, and A5b's rounds 2 and 3 reported +0.058 and +0.072 ns at u_phase/y[25] after swaps, where
+# sign-off then read -0.126 and -0.103 ns. Sizing keeps the extraction, and cloning remains.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
+  -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalisation

@@ -511,5 +511,19 @@ On the same database, ``make release-1-1-proof`` (runs/power/a5b_proof_1_1.txt) 
 output registers with a different next state, as for A2, and ``make handoff`` wrote the views. The hand-off
 constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (``make handoff-check``),
 and ``make handoff-check-refuses`` refused its two bad inputs. The Liberty models agreed with the block in 330 of
-330 figures within 5 ps, worst 3.81 ps (``make handoff-model-check``). runs/routed_a5b.png is the final database drawn
+330 figures within 5 ps, worst 3.81 ps (``make handoff-model-check``), and ``make handoff-model-check-refuses``
+refused the slow model offered as the fast one. runs/routed_a5b.png is the final database drawn
 by ``make layout-png``. No ``signoff run --release`` ran, since the database fails sign-off.
+
+The missed path's long stage comes from placement, not from the ECO rounds: ``u_phase/_2672_`` and its one load
+``u_phase/_2673_`` sit on the same row 294 um apart (x = 2,114.4 and 2,408.6 um) in the routed database before
+any round, and keep those places and sizes through rounds 1 to 3. Each round's own timing of the path, read on
+sign-off's SPEF of its start, equals sign-off's (-0.126 ns before round 3, -0.103 ns after it), so the
+optimism lies in the round's estimate of the nets that its sizing and pin swaps change, which are timed from
+placement until the next extraction.
+
+A scratch session on round 3's database with sign-off's SPEF of it (flow/eco.tcl up to the repair, at 4
+threads) read -0.103 ns at ``u_phase/y[25]``, as sign-off did, and ran the setup repair with pin swaps off:
+7 cells sized up (among them ``u_phase/operation[1]`` to ``sg13g2_sdfrbpq_2`` and ``u_phase/fanout2913`` to
+``sg13g2_buf_4``), +0.111 ns, with the resized cells' nets still on their extracted parasitics. The database was
+not routed or signed off. The commit after 9ba7b7e turns pin swaps off in every round; no run has used it yet.

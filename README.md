@@ -69,7 +69,7 @@ them. Release 2.0 changes three things (specification, sections Power, Scan and 
   clock pin over 135 ps at typical goes up one size. Three rounds run since 96fed0b, because each round times the nets it routes again from placement estimates.
 
 The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
-the outline, which are release 1.1's (doc/integration.rst). A5b's views were written by `make handoff`, and the stand-alone constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models agreed with the block in 330 of 330 figures within 5 ps, worst 3.81 ps (`make handoff-model-check`). They are not a release, because the database is not signed off.
+the outline, which are release 1.1's (doc/integration.rst). A5b's views were written by `make handoff`, and the stand-alone constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models agreed with the block in 330 of 330 figures within 5 ps, worst 3.81 ps (`make handoff-model-check`, which also refused the slow model offered as the fast one). They are not a release, because the database is not signed off.
 
 The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
 final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
