@@ -104,9 +104,10 @@ Open:
   largest stage is u_phase/_2672_, a `sg13g2_nand3_1` driving 69.6 fF in 0.835 ns. The second and third ECO
   rounds reported +0.058 and +0.072 ns there on their own timing, after sizing and pin swaps, and sign-off's
   extraction of their routed results read -0.126 and -0.103 ns. So a round's view of the nets it changes is too
-  optimistic, and _2672_ itself was never resized. The next step is to time each round's routed result on its
-  own extraction before it is written, or to let a late round buffer or size that stage; neither has run. The
-  row stands in signoff/pending.
+  optimistic: the nets that a pin swap changes lose their extracted parasitics and are timed from placement.
+  _2672_ and its load sit 294 um apart in the placement itself. Since 4e8fc32 the rounds repair setup without
+  pin swaps; in a scratch session on round 3's database that repair sized up 7 cells and reported +0.111 ns on
+  the extracted parasitics, but it has not been routed or signed off. The row stands in signoff/pending.
 - Sign-off's planted-fault check failed on `busy_gap` in A5b's last sign-off with "no item of bench went from
   pass to fail", although the fault's own bench run failed the status_poll case exactly as in the round 2
   sign-off, where the check passed. `make release-1-1-proof` and `make handoff` were writing into the same
