@@ -20,7 +20,7 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 ## Status
 
 Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
-outline. It is not signed off. Its latest database, A5b's third ECO round, misses sign-off's setup check by 0.103 ns at one endpoint of 15,040 and passes every other target; sign-off's planted-fault check also failed in that run (see Open). It cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy from 40,128 to 28,840 nJ. A5b is not a clean run: it went on from a clean run's routed database (A5, 72d66ce) after that run stopped in its first ECO round, so head has no clean `make signoff` yet, and no `signoff run --release`.
+outline. It is not signed off. Its latest database, A5b's third ECO round, misses sign-off's setup check by 0.103 ns at one endpoint of 15,040 and meets every other target of the specification. Sign-off's planted-fault check also failed in that run, on a fault that the bench did catch (see Open). It cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy from 40,128 to 28,840 nJ. A5b is not a clean run: it went on from a clean run's routed database (A5, 72d66ce) after that run stopped in its first ECO round, so head has no clean `make signoff` yet, and no `signoff run --release`.
 
 Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
