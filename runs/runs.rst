@@ -296,8 +296,8 @@ Runs
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - 72d66ce (clock gate model, ECO clock slew step), 79034fd (estimate read again after that step)
-     - the same steps: passed in 21 and 23 min, beside A5 and A5b at 8 threads
+     - 72d66ce (clock gate model, ECO clock slew step), 79034fd (estimate read again after that step), 26aa6c1 (third ECO round, no pin swaps, A5b's records)
+     - the same steps: passed in 21 and 23 min beside A5 and A5b at 8 threads, and in 19 min on 8 cores with the machine otherwise idle
      - not timed
      - not timed
      - not timed
