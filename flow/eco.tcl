@@ -128,10 +128,13 @@ set ::env(SIGNOFF_MODE) func
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_spef -corner slow [cbt_extraction_file $spef_dir slow]
-read_spef -corner fast [cbt_extraction_file $spef_dir fast]
-read_spef -corner typ [cbt_extraction_file $spef_dir typ]
+proc read_parasitics {spef_dir} {
+  estimate_parasitics -placement
+  foreach corner {slow fast typ} {
+    read_spef -corner $corner [cbt_extraction_file $spef_dir $corner]
+  }
+}
+read_parasitics $spef_dir
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 report_worst_slack -max -digits 3
@@ -208,17 +211,17 @@ proc repair_clock_slew {limit} {
   }
   return $resized
 }
-puts "eco: [repair_clock_slew 0.135] clock drivers resized"
+set clock_drivers [repair_clock_slew 0.135]
+puts "eco: $clock_drivers clock drivers resized"
 
 # A cell swapped outside the resizer leaves the parasitics estimate out of step with the netlist, and
-# repair_design then stops with EST-0104 (A5's first round). So the estimate and the extraction are read
-# again, in the order above.
-estimate_parasitics -placement
-read_spef -corner slow [cbt_extraction_file $spef_dir slow]
-read_spef -corner fast [cbt_extraction_file $spef_dir fast]
-read_spef -corner typ [cbt_extraction_file $spef_dir typ]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+# repair_design then stops with EST-0104 (A5's first round). So after any swap the estimate and the
+# extraction are read again.
+if {$clock_drivers > 0} {
+  read_parasitics $spef_dir
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
 # Repair
 # The margins cover sign-off's extraction, whose slow-corner capacitance is 12% above nominal, on the
