@@ -55,7 +55,8 @@ defines = ["CBT_LANES=12"]
 plusargs = ["+test=workload", "+test=lag_window"]
 
 # The status_poll samples are written at build time and are over 1 MB, which a fault's copy of a project
-# over 3 GB leaves out, so each copy writes its own.
+# over 3 GB leaves out, so each fault's copy writes its own. The clean copy that the bench faults are judged
+# against runs no build command, so busy_gap, whose catch is the status_poll case, names the samples under needs.
 [[fault]]
 patch = "tests/faults/extra_read_stage.patch"
 build = "make cases"
@@ -66,6 +67,7 @@ fails = "bench"
 name = "busy_gap"
 patch = "tests/faults/busy_gap.patch"
 build = "make cases"
+needs = ["build/cases/status_poll/samples.hex"]
 fails = "bench"
 
 [[allow]]
