@@ -2,18 +2,18 @@ name,figure,value
 cbt,bench_lanes,8
 cbt,bench_ping_cycles,19526
 cbt,bench_result_latency_cycles,17616
-cbt,cell_area_um2,803442
+cbt,cell_area_um2,766433
 cbt,core_area_um2,3.41169e+06
 cbt,die_area_um2,3.51518e+06
-cbt,excepted_endpoints,10206
+cbt,excepted_endpoints,10204
 cbt,exceptions,11
-cbt,hold_slack_ns,0.05587
+cbt,hold_slack_ns,0.036679
 cbt,max_delays_ns,98.7
 cbt,period_ns,8.7
 cbt,ping_margin_cycles,954
-cbt,power_mw,46.067
+cbt,power_mw,33.1066
 cbt,result_latency_margin_cycles,816
-cbt,setup_slack_ns,0.10302
-cbt,synth_cells,45715
-cbt,timed_endpoints,34468
-cbt,wire_length_um,3.41748e+06
+cbt,setup_slack_ns,0.105372
+cbt,synth_cells,44859
+cbt,timed_endpoints,34524
+cbt,wire_length_um,3.21028e+06
