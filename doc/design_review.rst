@@ -146,8 +146,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
        gates proved as enables, and any register that differs is listed with the reason its value is never
        seen.
      - Scratch sign-off run of ``rtl`` and ``equiv`` against release 1.1's RTL on release 2.0's final netlist
-       (``make release-1-1-proof``). On A2's routed database and on A5b's final one only the 512 bank output
-       registers differ, which the specification's gate table explains.
+       (``make release-1-1-proof``). On A2's routed database, on A5b's final one and on A6's (the clean run of
+       fb9d4da, proved in A6s on the same database) only the 512 bank output registers differ, which the
+       specification's gate table explains.
    * - PR2
      - A gate judged at placement with sign-off's power check fails, because that check needs a routed and
        extracted database. A plain ``report_power`` clocks every gated register at the constraint's rate, so no
@@ -182,8 +183,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
        tree structure goes through this review first.
      - ``make sram-hold`` at both corners after the clock tree and in the final run. A2: A_ADDR hold +0.942 ns
        at slow and +0.342 ns at fast with no hold buffers, A_CLK slew 0.047 ns, but an advance of 1.45 to 1.54
-       ns, which is listed as open. A5b's final database: advance 1.000 to 1.097 ns, A_CLK slew 0.048 ns,
-       A_ADDR hold +0.497 ns at slow with one hold buffer next to the pins.
+       ns, which is listed as open. A6's final database (clean run of fb9d4da): advance 1.030 to 1.112 ns,
+       A_CLK slew 0.048 ns, A_ADDR hold +0.499 ns at slow and +0.191 ns at fast with one hold buffer next to
+       the pins.
    * - PR5
      - A clean run of release 1.1's commit beside the new lock fails ``lock`` after four hours, because that
        commit's tb/ is release 1.0's bench. An extra-rule DRC run at 12 threads leaves ten cores idle, since the

@@ -15,14 +15,13 @@ adds one OR gate on fill sites and reroutes the nets around it. It moves, resize
 `frozen` check confirms against release 1.0's final database. The chip team therefore takes again the netlist,
 the SPEF, the Liberty models and the GDS, and keeps the LEF and the floorplan of the block as they were.
 
-Release 2.0 is in progress and is not yet a block that the chip can take. It has release 1.1's function, ports,
-pins, pin order and outline, which sign-off's `frozen` check confirmed against release 1.1's die, rows and pins
-on its latest database (run A5b, runs/power.rst), and draws 33.1 mW on the workload against 46.1 mW. That
-database still misses setup by 0.103 ns at one endpoint, so it is not signed off. Its cells, placement, clock
-tree and routing are new, so once it is signed off the chip team takes every view again (GDS, LEF, netlist,
-SPEF, Liberty models and constraints) and keeps only the pins and the outline. Its register leaves arrive later
-(mean 2.55 ns at slow in A5b, against 2.27 ns), so the Liberty models must come from release 2.0's own
-hand-off run. The rest of these notes describe release 1.1.
+Release 2.0 has release 1.1's function, ports, pins, pin order and outline, which sign-off's `frozen` check
+confirmed against release 1.1's die, rows and pins on its database (run A6, the clean run of fb9d4da,
+runs/power.rst), and draws 33.1 mW on the workload against 46.1 mW. Its release verdict is run A6r on that
+database (README, Status). Its cells, placement, clock tree and routing are new, so the chip team takes every
+view again (GDS, LEF, netlist, SPEF, Liberty models and constraints, written by `make handoff`) and keeps only
+the pins and the outline. Its register leaves arrive later (mean 2.55 ns at slow in A6, against 2.27 ns), so
+the Liberty models must come from release 2.0's own hand-off run. The rest of these notes describe release 1.1.
 
 Every measured figure below names the run that made it. S10 is one `make signoff` in a clean checkout at
 217846d that rebuilt release 1.0's database and applied the ECO, S11 is release 1.1's `signoff run --release`

@@ -527,3 +527,141 @@ threads) read -0.103 ns at ``u_phase/y[25]``, as sign-off did, and ran the setup
 7 cells sized up (among them ``u_phase/operation[1]`` to ``sg13g2_sdfrbpq_2`` and ``u_phase/fanout2913`` to
 ``sg13g2_buf_4``), +0.111 ns, with the resized cells' nets still on their extracted parasitics. The database was
 not routed or signed off. The commit after 9ba7b7e turns pin swaps off in every round; no run has used it yet.
+
+A6: clean run of fb9d4da, the release candidate
+-----------------------------------------------
+
+A6 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of fb9d4da with an empty build folder,
+from 00:57 to 05:33 UTC (274 minutes, pinned to cores 0 to 7). fb9d4da differs from A5b's flow in the ECO
+rounds only: setup repair without pin swaps (4e8fc32), and estimate and extraction read again after the clock
+slew step only when a driver was swapped (e3f5942). Its routed database (base/5_route.odb) is byte for byte
+A5's, as are its synthesis, placement and clock tree databases.
+
+The three ECO rounds, each timed on sign-off's SPEF of the database before it (eco.out of each round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Slack at the start (setup, hold)
+     - Clock slew step
+     - Repair
+     - Nets routed again
+   * - 1
+     - -0.825, -0.006
+     - 3 leaf drivers ``sg13g2_buf_8`` to ``sg13g2_buf_16`` (worst 150.1 ps, then 130.5 ps)
+     - design: 136 buffers and 83 resized on 162 nets; setup: 40 resized (reported +0.092); 1 hold buffer
+     - 691
+   * - 2
+     - -0.383, +0.030
+     - none over 135 ps (116.7 ps)
+     - design: 16 buffers and 1 resized on 25 nets; setup: 10 resized (reported +0.103); 2 hold buffers
+     - 59
+   * - 3
+     - -0.007, +0.034
+     - none over 135 ps (116.6 ps)
+     - design: 2 buffers on 15 nets; setup: 3 resized (reported +0.103); no hold buffer
+     - 10
+
+Sign-off on round 3 (runs/power/a6_signoff.txt) ended ``SIGNOFF FAIL cbt (not signed off): 30 passed; failed:
+faults; not applicable: rebuilt, levels, record``. Setup is +0.105 ns at slow in func (``u_read_mux/op_cur[43]``
+to ``g_slot[0].g_beam[2].u_lane/product_q[13]``, the read mux to lane path that bound release 1.1 at +0.103 ns),
+so without pin swaps the third round's own figure and sign-off's agree within 2 ps. Hold is +0.037 ns at fast.
+
+The one failure, ``busy_gap``, was in our configuration. The planted-fault check judges each fault against a
+clean copy of the project, which runs no build command, and in a project over 3 GB that copy lacks built
+files over 1 MB: the status_poll case could not open build/cases/status_poll/samples.hex there, so the case
+failed with and without the fault and no item went from pass to fail. The fault's own copy ran ``make cases``
+and failed the case as designed (two idle STATUS reads inside a ping). This is the cause of A5b's miss too: its
+round 2 sign-off passed the check and its round 3 sign-off did not. 22f65fe names the samples under the fault's
+``needs``, and ``signoff run signoff/cbt.toml --only faults -D variant=eco3`` then passed on A6's database (2
+of 2). The earlier guess, that the proof and hand-off runs in the same build folder caused it, was wrong: A6
+ran alone in its build folder.
+
+Everything else passed: frozen (ports, pins, pin order and outline unchanged; 52,051 cells added against the
+frame, 0 removed, resized or moved), clocks (clock slew 116.6 ps at typical, port skew 0.493 ns of 0.5 at
+slow), electrical (19 of 19), equiv, rtl (3 compare points on random runs), gatesim, crossings, coverage
+(97.7% lines, 95.7% branches), mutants (26 of 30, 16 of 20), DRC (main rule sets, 0), LVS, routing (0
+violations) and IR drop (0.088%, 1.05 mV). The project's scripts passed on the same database: scan shift
+through 8 chains, four-state, measure-targets (utilisation 52.49%, outline 4.0000:1, SRAM advance 1.030 to
+1.112 ns on the mean register leaf) and the SRAM hold report (A_CLK slew 0.048 ns at slow; A_ADDR +0.499 ns at
+slow and +0.191 ns at fast, with one hold buffer next to the pins).
+
+Setup and hold at each corner, in ns (A6's sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow setup, hold
+     - Typical setup, hold
+     - Fast setup, hold
+   * - func
+     - +0.105, +0.152
+     - +2.032, +0.084
+     - +2.998, +0.037
+   * - shift
+     - +28.827, +0.152
+     - +29.704, +0.084
+     - +30.173, +0.037
+
+Power by class on the workload at typical, mW (runs/power/signoff_a6.txt, and signoff_s10.txt for release
+1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (S10)
+     - F1 (folded, no power change)
+     - A6
+   * - Clock tree (cells and clock nets)
+     - 18.064
+     - 18.154
+     - 8.328
+   * - Clock gates
+     - 0.040
+     - not split out
+     - 0.077
+   * - Registers
+     - 12.142
+     - 12.151
+     - 9.057
+   * - Combinational
+     - 8.847
+     - 8.886
+     - 8.671
+   * - SRAMs
+     - 6.959
+     - 6.959
+     - 6.960
+   * - Leakage
+     - 0.014
+     - not split out
+     - 0.013
+   * - Total
+     - 46.067
+     - 46.205
+     - 33.107
+
+A6 draws 33.107 mW (28.1% below release 1.1, 28.3% below F1) and 28,839 nJ on the workload (71.9% of release
+1.1's 40,128 nJ), with 19,526 ping and 17,616 result latency cycles, as release 1.1. The estimate at A5's clock
+tree (the same clock tree database), 32.952 mW, was within 0.5%.
+
+A6s, a second clone of fb9d4da pinned to cores 8 to 14, ran the same three ECO rounds at 8 threads from a copy
+of A5's routed database (equal to A6's by MD5) while A6 was still routing, to give the later steps a head
+start. Its final database equals A6's: 6_final.odb has the same MD5 (bb188474a3f459a6c1448eb95214ebef), and
+6_final.gds the same records once the dates in BGNLIB and BGNSTR are set aside (a scratch record-by-record
+comparison outside the repository, which reported a difference between rounds 1 and 2 of the same run). On
+A6s, while A6 signed off:
+
+- ``signoff run --only slack`` on round 3: setup +0.105 ns, hold +0.037 ns, as A6's sign-off later read.
+- ``make release-1-1-proof`` (runs/power/a6_proof_1_1.txt): exactly the 512 bank output registers (``dout_q``)
+  differ from release 1.1's RTL, as designed and as for A2 and A5b; 30 registers are undecided in ``rtl``.
+- ``make handoff`` and its four checks (runs/power/a6_handoff.txt): the stand-alone constraints gave A6's
+  sign-off slack within 1.56 ps in both modes at slow and fast, the Liberty models agreed with the block in 330
+  of 330 figures within 5 ps (largest 3.77 ps), and both refusal targets refused their bad inputs.
+- ``make layout-png`` of eco3/6_final: runs/routed_a6.png.
+- ``signoff run --release`` at fb9d4da: ``SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults,
+  record``, faults for the cause above, and record because A6s's clone still held release 1.1's
+  runs/signoff.csv (A6's --record wrote release 2.0's figures in A6's own clone).
