@@ -194,8 +194,10 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - Release 1.1 is rebuilt under a parent lock that holds only the limits, and the extra-rule run uses
        ``-j 5`` beside one other run.
      - Verdict of the release 1.1 clean run (R1: SIGNOFF PASS), and the extra-rule run's record: ``-j 5``
-       beside A5b alone, on its round 1 GDS, stopped before the front-end set, LU.c, LU.c1 and LU.d1 finished
-       (runs/power.rst)
+       beside A5b alone, on its round 1 GDS, stopped before the front-end set, LU.c, LU.c1 and LU.d1 finished;
+       then ``-j 5`` on A6's GDS beside A6, and for part of the time beside other runs too (A6s's proof,
+       hand-off and release run, two CI runs): LU.d1 finished as well, and the front-end set, LU.c and LU.c1
+       were stopped after 148 minutes (runs/power.rst)
 
    * - TR1
      - If the tree builder treats a new gate as one more leaf, the gate's registers lag the free leaves by the

@@ -665,3 +665,35 @@ A6s, while A6 signed off:
 - ``signoff run --release`` at fb9d4da: ``SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults,
   record``, faults for the cause above, and record because A6s's clone still held release 1.1's
   runs/signoff.csv (A6's --record wrote release 2.0's figures in A6's own clone).
+
+Extra DRC rule sets on A6's GDS
+-------------------------------
+
+``signoff run <scratch copy of signoff/cbt.toml with extra_rules = true> --only drc -j 5 -D variant=eco3`` ran
+from the project root of A6s on its eco3/6_final.gds, whose records equal A6's final GDS apart from the dates
+(see A6 above), from 03:33 to 06:10 UTC, pinned to cores 8 to 14. It ran beside A6, and for part of the time
+also beside A6s's proof and hand-off runs, its ``--release`` run and two CI runs, so it did not keep to one
+other run. It was stopped at 06:10 for this landing. From the KLayout logs and reports in its output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule set
+     - Result
+   * - LU.a
+     - 0 markers, 1,134 s
+   * - LU.d
+     - 0 markers, 1,416 s
+   * - LU.d1
+     - 0 markers, 941 s
+   * - Metal extra rules (88)
+     - 0 markers, 612 s
+   * - Main and wells rule sets (run again by the same command)
+     - 0 markers
+   * - Front-end extra rules (179)
+     - no result after 148 minutes (started 03:42), stopped
+   * - LU.c, LU.c1
+     - no result after 148 minutes (started 03:42), stopped
+
+So the front-end extra set and LU.c and LU.c1 have not finished on any release's GDS; on release 1.0's, A5b's
+round 1 and A6's they ran for up to 148 minutes without a result.

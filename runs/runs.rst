@@ -292,9 +292,42 @@ Runs
      - 0
      - 0
      - 766,341 um2 of cells
+   * - A6, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8`, three ECO rounds without pin swaps (runs/power.rst)
+     - fb9d4da
+     - SIGNOFF FAIL, 30 passed, faults failed on our configuration (the fault's clean copy lacked the status_poll samples); power 33.107 mW, 28,839 nJ; scripts pass; 274 min
+     - +0.105
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 766,433 um2 of cells
+   * - A6 database, `--only faults` after the fault's `needs` entry, then A6r, `signoff run --release`
+     - 22f65fe, a54d577
+     - faults: 2 of 2 passed; A6r: SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels
+     - +0.105
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 766,433 um2 of cells
+   * - A6s, second clone of fb9d4da: A6's ECO rounds from A5's routed database (final database equal to A6's by MD5), slack, proof, hand-off, picture, `--release` (runs/power.rst)
+     - fb9d4da
+     - slack +0.105 / +0.037; proof: 512 bank registers as designed; hand-off and its four checks pass; `--release`: SIGNOFF FAIL, faults (same cause) and record (release 1.1's runs/signoff.csv in that clone)
+     - +0.105
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 766,433 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 72d66ce (clock gate model, ECO clock slew step), 79034fd (estimate read again after that step), 26aa6c1 (third ECO round, no pin swaps, A5b's records)
      - the same steps: passed in 21 and 23 min beside A5 and A5b at 8 threads, and in 19 min on 8 cores with the machine otherwise idle
@@ -304,6 +337,9 @@ Runs
      - none
      - none
      - not placed
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 or 5 cores
+     - fb9d4da (A6's commit), a54d577 (the fault's needs entry and release 2.0's runs/signoff.csv)
+     - the same steps: passed in 21 min each, beside A6 and the extra DRC run
      - not timed
      - not timed
      - not timed

@@ -8,10 +8,11 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed_a5b.png)
+![cbt layout](runs/routed_a6.png)
 
-The picture is release 2.0's latest database, A5b's third ECO round (eco3/6_final at 907fc30), drawn by `make layout-png`. A2's routed database is
-runs/routed_a2.png and A3's first ECO round runs/routed_a3_eco1.png.
+The picture is release 2.0's database, A6's third ECO round (eco3/6_final, the clean run of fb9d4da), drawn by
+`make layout-png`. A5b's is runs/routed_a5b.png, A2's routed database runs/routed_a2.png and A3's first ECO
+round runs/routed_a3_eco1.png.
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
 `integration.rst`). The RTL is in rtl/, the reference model and case generator in model/, the flow in flow/ and
@@ -20,34 +21,44 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 ## Status
 
 Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
-outline. It is not signed off. Its latest database, A5b's third ECO round, misses sign-off's setup check by 0.103 ns at one endpoint of 15,040 and meets every other target of the specification. Sign-off's planted-fault check also failed in that run, on a fault that the bench did catch (see Open). It cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy from 40,128 to 28,840 nJ. A5b is not a clean run: it went on from a clean run's routed database (A5, 72d66ce) after that run stopped in its first ECO round, so head has no clean `make signoff` yet, and no `signoff run --release`.
+outline. Its database comes from A6, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of fb9d4da with
+an empty build folder. A6 met every target of the specification, setup (+0.105 ns) and hold (+0.037 ns) among
+them, and ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults`: the planted fault `busy_gap`
+was judged against a clean copy of the project that lacked the status_poll case's samples, a configuration
+fault of ours. 22f65fe names the samples under the fault's `needs`; on A6's database `--only faults` then
+passed, and A6r, `signoff run signoff/cbt.toml --release` at a54d577, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`.
+Release 2.0 cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy
+from 40,128 to 28,839 nJ (71.9%).
+
+Not yet done for the release: a clean `make signoff` at the landing commit. A6 ran at fb9d4da; later commits
+change the fault's `needs` in signoff/cbt.toml, runs/signoff.csv and the records; the ECO rounds read signoff/cbt.toml only for sign-off's
+extraction, which the fault entry does not touch, so a clean run at head is expected to give A6's database again, but it has not run (see Open).
 
 Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
 ## Release 2.0 targets
 
 Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte.
-Release 2.0's are from A5b: A5, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 72d66ce, routed
-and stopped in its first ECO round; A5b went on from that routed database with 79034fd's ECO rounds and
-sign-off. The figures are from sign-off and the project's scripts on A5b's third round (eco3/6_final, 907fc30), run A5b in runs/power.rst.
+Release 2.0's are from A6, the clean run of fb9d4da (runs/power.rst, runs/power/a6_signoff.txt), and from the
+project's scripts in the same run, unless a row says otherwise.
 
-| target | specification | release 1.1 (S10, R1) | release 2.0 (A5b) |
+| target | specification | release 1.1 (S10, R1) | release 2.0 (A6) |
 |---|---|---|---|
-| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.108 mW (F1: 46.205) |
-| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,840 nJ (71.9%) |
-| clock power | reported | 18.11 mW | 8.43 mW |
+| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW |
+| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) |
+| clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) |
 | ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench) |
-| function | exactly release 1.1's; registers that differ listed with the reason | | proof against release 1.1's RTL on A5b's netlist: only the 512 bank output registers differ, as designed (see Open); 30 registers undecided in `rtl`, as in release 1.1 |
-| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,050 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs |
-| setup, func at slow | 0 or better | +0.103 ns | -0.103 ns, 1 of 15,040 endpoints (u_phase/operation[1] to u_phase/y[25]); typical +2.029, fast +2.995; shift +28.827 |
-| hold at fast | 0 or better | +0.056 ns | +0.036 ns at fast, +0.084 typical, +0.153 slow, in func and shift |
-| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items) |
-| clock slew | 150 ps at typical | met | 116.7 ps |
-| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.000 to 1.097 ns on the mean register leaf, A_CLK slew 0.048 ns at slow |
-| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.496 ns slow, +0.193 ns fast, with 1 hold buffer next to the pins (+0.340 and +0.133 without) |
+| function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) |
+| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs |
+| setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 |
+| hold at fast | 0 or better | +0.056 ns | +0.037 ns at fast, +0.084 typical, +0.152 slow, in func and shift |
+| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items); worst capacitance 290.6 fF of 300 at slow |
+| clock slew, port skew | 150 ps at typical; 0.5 ns | met | 116.6 ps; port skew 0.493 ns at slow |
+| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.030 to 1.112 ns on the mean register leaf, A_CLK slew 0.048 ns at slow |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) |
 | static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean |
 | coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | not signed off: A5b `SIGNOFF FAIL cbt (not signed off): 29 passed; failed: slack, faults; not applicable: rebuilt, levels, record` |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` |
 
 ## Release 2.0
 
@@ -64,12 +75,17 @@ them. Release 2.0 changes three things (specification, sections Power, Scan and 
   builder's own choice was `sg13g2_buf_16` every 100 um (design review TR1 to TR3). The SRAM taps are
   `sg13g2_buf_8` behind a delay line of three `sg13g2_buf_8`, and a register left on a trunk net more than
   100 um from its driver gets its own `sg13g2_buf_4` (TR4 and TR5).
-- Scripted ECO rounds on the routed database: chains of three or more rebuffer cells are spliced out
-  before the repair, setup is repaired without new or removed buffers, and the leaf driver of any register
-  clock pin over 135 ps at typical goes up one size. Three rounds run since 96fed0b, because each round times the nets it routes again from placement estimates.
+- Three scripted ECO rounds on the routed database, each on sign-off's extraction of the one before: chains of
+  three or more rebuffer cells are spliced out, the leaf driver of any register clock pin over 135 ps at
+  typical goes up one size, and setup is repaired by sizing alone, with no new or removed buffers and no pin
+  swaps (a pin swap's nets were timed from placement and read 0.18 ns optimistic in A5b).
 
 The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
-the outline, which are release 1.1's (doc/integration.rst). A5b's views were written by `make handoff`, and the stand-alone constraints gave sign-off's worst slack within 3.27 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models agreed with the block in 330 of 330 figures within 5 ps, worst 3.81 ps (`make handoff-model-check`, which also refused the slow model offered as the fast one). They are not a release, because the database is not signed off.
+the outline, which are release 1.1's (doc/integration.rst). The views were written by `make handoff` on A6's
+final database (in A6s, whose database equals A6's): the stand-alone constraints gave A6's sign-off slack within
+1.56 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the
+Liberty models agreed with the block in 330 of 330 figures within 5 ps, largest 3.77 ps (`make
+handoff-model-check`, which also refused the slow model offered as the fast one; runs/power/a6_handoff.txt).
 
 The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
 final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
@@ -91,45 +107,42 @@ What was run (runs/power.rst, runs/runs.rst):
    setup -0.204 ns and a clock slew of 153 ps.
 6. A5, a clean run of 72d66ce: estimate at the clock tree 32.952 mW, routed with 0 violations (byte for byte
    A3's routed database), stopped in its first ECO round on EST-0104 after the new clock slew step.
-7. A5b, from A5's routed database with 79034fd: round 1 and round 2, then the full sign-off and the project's
-   scripts on round 2: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack; not applicable: rebuilt,
-   levels, record`, setup -0.126 ns at one endpoint (u_phase/y[25]), everything else passed. A5b's third round (96fed0b) and the full sign-off and scripts on it (907fc30): `SIGNOFF FAIL cbt (not signed off): 29 passed; failed: slack, faults`, setup -0.103 ns at the same endpoint, and every project script passed (scan shift through 8 chains, four-state, measure-targets, SRAM hold). `make release-1-1-proof`, `make handoff` and the hand-off checks ran on the same database.
-8. The DRC deck's extra rule sets on A5b's round 1 GDS, beside A5b, stopped after 51 minutes: LU.a, LU.d and the
-   88 metal extra rules finished with 0 markers; the front-end set (179 rules), LU.c, LU.c1 and LU.d1 did not
-   finish.
+7. A5b, from A5's routed database: three ECO rounds with pin swaps, signed off after rounds 2 and 3 with setup
+   -0.126 and -0.103 ns at one endpoint (u_phase/y[25]), where the rounds had reported +0.058 and +0.072 ns.
+8. A6, the clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of fb9d4da (274 minutes): routed database
+   equal to A5's, three ECO rounds without pin swaps, `SIGNOFF FAIL cbt (not signed off): 30 passed; failed:
+   faults`, setup +0.105 ns and hold +0.037 ns; every project script passed on its database. Then
+   `--only faults` at 22f65fe on the same database passed, and A6r, `signoff run --release` at a54d577 on it:
+   `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`.
+9. A6s, a second clone of fb9d4da that ran the same ECO rounds from A5's routed database beside A6 and gave
+   A6's final database (same MD5): sign-off's slack check, `make release-1-1-proof`, `make handoff` with its four
+   checks, the layout picture, and a `--release` run at fb9d4da that failed faults for the same cause and
+   record (its clone held release 1.1's runs/signoff.csv).
+10. The DRC deck's extra rule sets on A6's GDS (A6s's copy, the same records), from 03:33 to 06:10: LU.a, LU.d,
+    LU.d1 and the 88 metal extra rules finished with 0 markers; the front-end set (179 rules), LU.c and LU.c1
+    had no result after 148 minutes and were stopped for this landing.
 
 Open:
 
-- Setup misses by 0.103 ns at one endpoint, u_phase/y[25] from u_phase/operation[1], in func at slow. The path's
-  largest stage is u_phase/_2672_, a `sg13g2_nand3_1` driving 69.6 fF in 0.835 ns. The second and third ECO
-  rounds reported +0.058 and +0.072 ns there on their own timing, after sizing and pin swaps, and sign-off's
-  extraction of their routed results read -0.126 and -0.103 ns. So a round's view of the nets it changes is too
-  optimistic: the nets that a pin swap changes lose their extracted parasitics and are timed from placement.
-  _2672_ and its load sit 294 um apart in the placement itself. Since 4e8fc32 the rounds repair setup without
-  pin swaps; in a scratch session on round 3's database that repair sized up 7 cells and reported +0.111 ns on
-  the extracted parasitics, but it has not been routed or signed off. The row stands in signoff/pending.
-- Sign-off's planted-fault check failed on `busy_gap` in A5b's last sign-off with "no item of bench went from
-  pass to fail", although the fault's own bench run failed the status_poll case exactly as in the round 2
-  sign-off, where the check passed. `make release-1-1-proof` and `make handoff` were writing into the same
-  build folder during that sign-off, which is the only difference we know of; the cause is not established.
-  The row stands in signoff/pending.
-- No clean `make signoff` of head has run to the end: A5 stopped in its first ECO round, and A5b continued
-  from its routed database. So no `signoff run --release` has run on release 2.0, and Done's clean run is
-  still to do (about 3 h 30 min at 8 threads, with three ECO rounds).
-- The proof against release 1.1's RTL on A5b's netlist (runs/power/a5b_proof_1_1.txt) found exactly the 512
+- No clean `make signoff` at the landing commit. A6 is one at fb9d4da, and failed only the planted-fault check
+  on our configuration; the release verdict A6r is on A6's database at a54d577, not on a clean rebuild there.
+  The commits after fb9d4da change signoff/cbt.toml's fault entry, runs/signoff.csv and the records only.
+- The proof against release 1.1's RTL on A6's netlist (runs/power/a6_proof_1_1.txt) found exactly the 512
   bank output registers (`dout_q`) with a different next state, as designed: release 1.1 loaded them in every
   cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the cycle
-  after a load. In `rtl` 30 registers are undecided (24 lane product bits, 3 in u_phase, 3 in u_resolver) and rest on random runs, as in release 1.1.
-- The DRC deck's extra rule sets ran on round 1's GDS, not the final one, and were stopped before the
-  front-end set, LU.c, LU.c1 and LU.d1 finished (runs/power.rst).
+  after a load. In `rtl` 30 registers are undecided (24 lane product bits, 3 in u_phase, 3 in u_resolver) and
+  rest on random runs, as in release 1.1.
+- The DRC deck's extra rule sets are incomplete on A6's GDS: the front-end set (179 rules), LU.c and LU.c1 were
+  stopped without a result after 148 minutes (runs/power.rst). That run shared the machine with more than one
+  other run for part of its time, against the plan's one.
+- Thin margins at sign-off, all met: hold +0.037 ns at fast, port skew 0.493 ns against 0.5 ns at slow, and
+  290.6 fF against 300 fF on a lane result register at slow.
 - A mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1, argued equivalent in
   runs/mutants.rst and not proved.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
   (TR3); `make sram-hold` does that through the hold slack, while measure-targets still takes the mean leaf.
 - The netlist estimate still faults when only part of the design is traced (`--trace-depth`), and `make
   report-place-timing` stops in a build folder that has no reports folder yet.
-- runs/signoff.csv still holds release 1.1's recorded figures; A5b's `--record` wrote release 2.0's in its own
-  clone, and they are not committed, since A5b is not a clean run.
 
 ## Release 1.1 sign-off
 
@@ -289,9 +302,9 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 ## Building
 
 `make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the three scripted
-ECO rounds on the routed database; release 1.0's two rounds took 3 h 5 min on 8 threads in S10). `make signoff` adds the full
+ECO rounds on the routed database). `make signoff` adds the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
-hold report), and `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
+hold report); at fb9d4da it took 4 h 34 min on 8 threads (A6), 2 h 4 min of it in the three ECO rounds. `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
 On an existing build, `make signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and
 `FINAL_RESULTS` judge the routed database before the ECO rounds). `make release-1-1-proof` proves the final
 netlist against release 1.1's RTL with sign-off's `rtl` and `equiv` in signoff/cbt_1_1_proof.toml, and `make
