@@ -572,8 +572,10 @@ The one failure, ``busy_gap``, was in our configuration. The planted-fault check
 clean copy of the project, which runs no build command, and in a project over 3 GB that copy lacks built
 files over 1 MB: the status_poll case could not open build/cases/status_poll/samples.hex there, so the case
 failed with and without the fault and no item went from pass to fail. The fault's own copy ran ``make cases``
-and failed the case as designed (two idle STATUS reads inside a ping). This is the cause of A5b's miss too: its
-round 2 sign-off passed the check and its round 3 sign-off did not. 22f65fe names the samples under the fault's
+and failed the case as designed (two idle STATUS reads inside a ping). This is the cause of A5b's miss too: the clean copy's
+log of A5b's round 3 sign-off, still in its build folder, ends with the same "cannot open
+build/cases/status_poll/samples.hex", while its round 2 sign-off passed the check with no note of a project over 3 GB and no separate
+clean copy in its output folder. 22f65fe names the samples under the fault's
 ``needs``, and ``signoff run signoff/cbt.toml --only faults -D variant=eco3`` then passed on A6's database (2
 of 2). The earlier guess, that the proof and hand-off runs in the same build folder caused it, was wrong: A6
 ran alone in its build folder.
