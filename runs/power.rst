@@ -526,7 +526,7 @@ A scratch session on round 3's database with sign-off's SPEF of it (flow/eco.tcl
 threads) read -0.103 ns at ``u_phase/y[25]``, as sign-off did, and ran the setup repair with pin swaps off:
 7 cells sized up (among them ``u_phase/operation[1]`` to ``sg13g2_sdfrbpq_2`` and ``u_phase/fanout2913`` to
 ``sg13g2_buf_4``), +0.111 ns, with the resized cells' nets still on their extracted parasitics. The database was
-not routed or signed off. The commit after 9ba7b7e turns pin swaps off in every round; no run has used it yet.
+not routed or signed off. The commit after 9ba7b7e (4e8fc32) turns pin swaps off in every round; A6 below is the first run with it.
 
 A6: clean run of fb9d4da, the release candidate
 -----------------------------------------------
