@@ -41,6 +41,7 @@
       "+test=tracking",
       "+test=broadband",
       "+test=collisions",
+      "+test=result_centre",
       "+test=status_poll +cases=build/cases"
     ]
   },

@@ -99,8 +99,8 @@ set_input_delay {*}$clk_edge -max $clk_test_budget $test_controls
 # bounded by one clk period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n clears the handshake and port synchronisers asynchronously and is released through them. It is
-# bounded by one clk period, the shorter of the two destinations, and has no hold check.
+# reg_rst_n likewise passes three flops without reset in each domain before it resets either side of the
+# handshake. It is bounded by one clk period, the shorter of the two destinations, and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $clk_period
 set_false_path -hold -from [get_ports reg_rst_n]
 

@@ -487,7 +487,6 @@ class Core:
         if self.in_flight is not None:
             self.finish_ping()
         centre = self.centre if self.centre_written else self.tracked
-        self.centre_used = centre
         self.tracked = centre
         self.centre_written = False
         config = Config(self.window_start, centre, self.gain, self.threshold, self.bb_lag, bool(self.control & 1))
@@ -505,6 +504,7 @@ class Core:
             self.mag_reg[beam] = peak.mag
             self.phase_reg[beam] = (result.bb_phase[beam] & 0xFFFF) << 16 | (result.peak_phase[beam] & 0xFFFF)
             self.disp_reg[beam] = result.disp[beam] & 0xFFFFFFFF
+        self.centre_used = result.config.centre
         if result.lost:
             self.lost_count = (self.lost_count + 1) & 0xFFFF
         elif result.config.track and not self.centre_written:
@@ -646,11 +646,9 @@ class Session:
         if timed and self.flight is not None:
             if address == STATUS:
                 raise OrderError("STATUS read while a ping is in flight")
-            if address == CENTRE_USED and not self._copy_known():
-                raise OrderError("CENTRE_USED read before the copy is certain")
             if address == CENTRE_TRACKED and not (self._copy_known() and self._before_results()):
                 raise OrderError("CENTRE_TRACKED read while the tracking update may be under way")
-            if address != CENTRE_USED and address != CENTRE_TRACKED and not self._before_results():
+            if address != CENTRE_TRACKED and not self._before_results():
                 raise OrderError(f"read of 0x{address:02x} while the ping's results may be under way")
         value = self.core.read(address)
         self._clock(ACCESS_CYCLES)

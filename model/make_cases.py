@@ -245,7 +245,7 @@ class HeldSession(model.Session):
     # These change with the held ping's post-processing while the model still shows the ping before it.
     RACY_WHILE_HELD = {model.STATUS, CENTRE_TRACKED, LOST_COUNT}
     # The held ping cannot reach its fourth word, so these still show the ping before it.
-    STEADY_WHILE_HELD = {PING_COUNT} | set(range(PEAK, DISP + BEAMS))
+    STEADY_WHILE_HELD = {PING_COUNT, CENTRE_USED} | set(range(PEAK, DISP + BEAMS))
 
     def __init__(self, lanes=8):
         super().__init__(lanes)
@@ -1001,8 +1001,45 @@ def case_collisions(directory):
     return case
 
 
+def case_result_centre(directory):
+    case = Case("result_centre", 112)
+    case.write(CONTROL, 0)
+    case.write(WINDOW_START, 600)
+    case.write(THRESHOLD, 0)
+    case.write(CENTRE, 0)
+
+    # window B is window A moved by five samples, so B's peak sits at fine lag +5.0 from centre 0
+    first = noise_window(case.rng, 20.0, WINDOW + 5)
+    case.send(first[:WINDOW])
+    case.send(first[5:])
+    held = case.session.core.in_flight
+    case.hold_display()
+    case.idle(100)
+
+    # B's results are published while C's snapshot, with CENTRE 20, follows two edges later
+    case.write(CENTRE, 20)
+    case.send(noise_window(case.rng, 20.0))
+    case.release_display(3000)
+    case.wait_disp(4)
+    for address in (PING_COUNT, CENTRE_USED, PEAK, PING_COUNT):
+        case.read(address)
+    case.wait_disp(8)
+    case.wait_idle()
+    case.read(CENTRE_USED)
+    case.read(PING_COUNT)
+
+    following = case.searches[-1]
+    if held.config.centre != 0 or any(peak.fine_lag != 5 << 8 for peak in held.peaks):
+        raise AssertionError("result_centre: ping B must peak at fine lag +5.0 from centre 0")
+    if following.config.centre != 20:
+        raise AssertionError("result_centre: ping C must search around centre 20")
+    case.finish(directory)
+    return case
+
+
 CASES = (case_workload, case_latency, case_stalls, case_core_reset, case_port_reset, case_registers, case_limits,
-         case_tracking, case_broadband, case_lag_window, case_collisions)
+         case_tracking, case_broadband, case_lag_window, case_collisions,
+         case_result_centre)
 
 
 def build(directory, verbose=True):

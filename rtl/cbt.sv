@@ -143,6 +143,9 @@ module cbt #(
   assign scan_out = 8'd0;
 
   // Reset synchronisers
+  // reg_rst_n is synchronised on assertion as well, once for each side of the handshake. The core side drives
+  // the write enables and clock gates of registers that reg_rst_n leaves alone, and the port side the load of
+  // the request bundle, so neither may change between the edges of its own clock.
   cbt_reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_core_reset (
@@ -154,7 +157,7 @@ module cbt #(
   );
 
   cbt_reset_sync #(
-    .SYNC_ASSERT (1'b0)
+    .SYNC_ASSERT (1'b1)
   ) u_handshake_reset (
     .clk         (clk),
     .rst_in_n    (reg_rst_n),
@@ -164,7 +167,7 @@ module cbt #(
   );
 
   cbt_reset_sync #(
-    .SYNC_ASSERT (1'b0)
+    .SYNC_ASSERT (1'b1)
   ) u_port_reset (
     .clk         (reg_clk),
     .rst_in_n    (reg_rst_n),

@@ -28,7 +28,9 @@ module cbt_reg_port (
   );
 
   // A new request starts only when both levels are low, so the ack of the last one has been seen to fall.
-  assign start = reg_req & !ack_seen & !req_level;
+  // Nothing starts during the port reset, because the core side of the handshake enters its own reset on clk
+  // and may still perform the access that was due, with this bundle.
+  assign start = reg_req & !ack_seen & !req_level & rst_n;
   assign finish = ack_seen & req_level;
 
   // Request bundle

@@ -103,6 +103,7 @@ module cbt_regs #(
   logic [15:0] ping_count;
 
   logic             result_clk;
+  logic [11:0]      result_centre;
   logic [3:0][15:0] result_fine;
   logic [3:0]       result_edge;
   logic [3:0]       result_low;
@@ -278,7 +279,8 @@ module cbt_regs #(
 
   // Results of the last ping
   // The peak unit's best magnitude moves during the next search, so every result is copied when the ping's
-  // last word has been sent.
+  // last word has been sent. The centre goes with them, because the fine lags are relative to it. The next
+  // snapshot comes at least one edge after ping_done, so cfg_centre still holds this ping's centre here.
   cbt_clock_gate u_result_gate (
     .clk     (clk),
     .enable  (ping_done),
@@ -288,6 +290,7 @@ module cbt_regs #(
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
+      result_centre <= 12'd0;
       result_fine <= '0;
       result_edge <= '0;
       result_low <= '0;
@@ -296,6 +299,7 @@ module cbt_regs #(
       result_bb_phase <= '0;
       result_disp <= '0;
     end else if (ping_done) begin
+      result_centre <= cfg_centre;
       result_fine <= fine_lag;
       result_edge <= edge_fault;
       result_low <= low_fault;
@@ -320,7 +324,7 @@ module cbt_regs #(
       ADDR_THRESHOLD: read_value = {5'd0, threshold};
       ADDR_BB_LAG: read_value = {22'd0, bb_lag};
       ADDR_STATUS: read_value = {27'd0, current_is_1, have_previous, pending, post_busy, search_busy};
-      ADDR_CENTRE_USED: read_value = {{20{cfg_centre[11]}}, cfg_centre};
+      ADDR_CENTRE_USED: read_value = {{20{result_centre[11]}}, result_centre};
       ADDR_CENTRE_TRACKED: read_value = {{20{tracked[11]}}, tracked};
       ADDR_DROP_COUNT: read_value = {16'd0, drop_count};
       ADDR_LOST_COUNT: read_value = {16'd0, lost_count};

@@ -3,10 +3,10 @@ design = "design.json"
 # The deck and the extraction take tens of minutes on a 3.5 mm2 strip of 52,000 cells.
 patience = 4
 
-# eco2 is the last round of flow/eco.tcl on the routed database. -D variant=base -D stage=5_route reads the
-# flow's own routed database.
+# eco3 is the last of the Makefile's ECO_ROUNDS and the database that make handoff streams. -D variant=base
+# -D stage=5_route reads the flow's own routed database.
 [vars]
-variant = "eco2"
+variant = "eco3"
 stage = "6_final"
 
 # Every run sets PDK_ROOT to the run-time kit copy made by scripts/setup_kit.sh,
@@ -94,11 +94,12 @@ reason = "the read data is held from before the acknowledge level changes until 
 
 # Resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["reg_rst_n"]
-to = ["u_handshake_reset.stage1", "u_handshake_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
+to = ["u_handshake_reset.stage1", "u_port_reset.stage1"]
+stages = 2
 modes = ["func"]
-reason = "reg_rst_n clears both handshake reset synchronisers at once and is released through them"
+reason = "reg_rst_n is synchronised on assertion and release once in each domain by three flops without reset, so each side of the handshake, which drives the write enables, clock gates and bundle load of registers that reg_rst_n does not reset, changes only at its own clock's edges"
 
 [[crossing]]
 scheme = "synchroniser"

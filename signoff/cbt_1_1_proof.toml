@@ -6,8 +6,9 @@ name = "cbt-1-1-proof"
 design = "signoff/cbt_1_1_design.json"
 patience = 4
 
+# eco3, the last of the Makefile's ECO_ROUNDS
 [vars]
-variant = "eco2"
+variant = "eco3"
 stage = "6_final"
 
 [files]

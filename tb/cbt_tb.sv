@@ -167,6 +167,7 @@ module cbt_tb;
   int update_lead = 0;
   logic [31:0] track_delta = '0;
   logic [31:0] last_used = '0;
+  int port_reset_edges = 0;
   logic [31:0] next_centre = 32'd1000;
   bit centre_pending = 1'b0;
   logic [31:0] pending_centre = '0;
@@ -384,6 +385,10 @@ module cbt_tb;
     held_word = display_word;
   end
 
+  // reg_clk edges since reg_rst_n fell
+  always @(posedge reg_clk)
+    port_reset_edges <= reg_rst_n ? 0 : port_reset_edges + 1;
+
   // Register port checker
   always @(negedge reg_clk) begin
     if (port_monitor_on) begin
@@ -392,9 +397,11 @@ module cbt_tb;
       if (reg_ack) begin
         if (ack_before)
           fail("reg_ack high for more than one reg_clk cycle");
-        if (!reg_rst_n)
-          fail("reg_ack while reg_rst_n is low");
-        if (!access_open)
+        // The port enters its reset at the third reg_clk edge after reg_rst_n falls, so an access already
+        // performed can still be acknowledged before then. The master has dropped it and ignores the answer.
+        if (!reg_rst_n && port_reset_edges >= 3)
+          fail("reg_ack after the port reset took effect");
+        if (!access_open && (reg_rst_n || port_reset_edges >= 3))
           fail("reg_ack with no request outstanding");
         if ($isunknown(reg_rdata))
           fail($sformatf("unknown reg_rdata %b with reg_ack", reg_rdata));
@@ -595,7 +602,7 @@ module cbt_tb;
           @(posedge reg_req);
           repeat (offset) @(negedge clk);
           reg_rst_n = 1'b0;
-          repeat (3) @(negedge reg_clk);
+          repeat (4) @(negedge reg_clk);
           reg_rst_n = 1'b1;
           register_access(1'b0, WINDOW_START, '0, probe, probe_aborted);
         end
@@ -676,6 +683,11 @@ module cbt_tb;
     int steps;
 
     wait_idle();
+    if (probe == COPY_READ && !centre_pending) begin
+      write_register(CENTRE, centre);
+      centre_pending = 1'b1;
+      pending_centre = centre;
+    end
     read_register(CENTRE_TRACKED, tracked_before);
     expected_used = centre_pending ? pending_centre : tracked_before;
 
@@ -707,9 +719,7 @@ module cbt_tb;
     hold_until = last_edge;
 
     case (probe)
-      COPY_READ:
-        timed_access(1'b0, CENTRE_USED, '0, request_ps, value);
-      TRACK_READ:
+      COPY_READ, TRACK_READ:
         timed_access(1'b0, CENTRE_TRACKED, '0, request_ps, value);
       COPY_WRITE, TRACK_WRITE:
         timed_access(1'b1, CENTRE, centre, request_ps, value);
@@ -737,13 +747,13 @@ module cbt_tb;
       end
 
       COPY_READ: begin
-        if (used === last_used)
-          fail($sformatf("CENTRE_USED stays at %08h over the snapshot", used));
+        if (used === tracked_before)
+          fail($sformatf("the snapshot leaves CENTRE_TRACKED at %08h", used));
         if (value === used)
           seen = 1'b1;
-        else if (value !== last_used)
-          fail($sformatf("CENTRE_USED read at offset %0d returned %08h, expected %08h or %08h", offset, value,
-                         last_used, used));
+        else if (value !== tracked_before)
+          fail($sformatf("CENTRE_TRACKED read at offset %0d returned %08h, expected %08h or %08h", offset,
+                         value, tracked_before, used));
       end
 
       COPY_WRITE: begin
@@ -776,6 +786,8 @@ module cbt_tb;
       default: ;
     endcase
 
+    if (probe != CALIBRATE && used === last_used)
+      fail($sformatf("CENTRE_USED stays at %08h from the ping before", used));
     if (used !== expected_used)
       fail($sformatf("CENTRE_USED %08h, expected %08h from the writes before the snapshot", used, expected_used));
     centre_pending = probe == TRACK_WRITE || (probe == COPY_WRITE && !seen);
@@ -795,7 +807,8 @@ module cbt_tb;
 
     sweep_ping(CALIBRATE, 0, '0, seen);
     for (int offset = COLLISION_FIRST; offset <= COLLISION_LAST; offset++) begin
-      sweep_ping(COPY_READ, offset, '0, copy_read[offset - COLLISION_FIRST]);
+      sweep_ping(COPY_READ, offset, next_centre, copy_read[offset - COLLISION_FIRST]);
+      next_centre += 8;
       sweep_ping(COPY_WRITE, offset, next_centre, copy_write[offset - COLLISION_FIRST]);
       next_centre += 8;
     end
@@ -808,7 +821,7 @@ module cbt_tb;
     $display("first displacement word %0d edges after the last sample word, tracking update %0d", update_lead,
              $signed(track_delta));
     for (int i = 0; i < COLLISION_OFFSETS; i++)
-      $display("offset %2d: CENTRE_USED read %0s, CENTRE write %0s; CENTRE_TRACKED read %0s, CENTRE write %0s",
+      $display("offset %2d: snapshot read %0s, CENTRE write %0s; update read %0s, CENTRE write %0s",
                i + COLLISION_FIRST, copy_read[i] ? "new" : "old", copy_write[i] ? "this search" : "next search",
                track_read[i] ? "new" : "old", track_write[i] ? "after the update" : "update dropped");
 
@@ -851,11 +864,12 @@ module cbt_tb;
     read_register(PING_COUNT, count);
     held_zero_ping();
     read_register(CENTRE_USED, used);
-    if (used !== pending_centre)
-      fail($sformatf("CENTRE_USED %08h, expected %08h written at the last tracking update", used, pending_centre));
+    if (used !== last_used)
+      fail($sformatf("CENTRE_USED %08h while the words wait, expected %08h from the ping before", used, last_used));
     read_register(CENTRE_TRACKED, value);
-    if (value !== used + track_delta)
-      fail($sformatf("CENTRE_TRACKED %08h while the words wait, expected %08h", value, used + track_delta));
+    if (value !== pending_centre + track_delta)
+      fail($sformatf("CENTRE_TRACKED %08h while the words wait, expected %08h", value,
+                     pending_centre + track_delta));
     read_register(STATUS, value);
     if (value[2:0] !== 3'b010)
       fail($sformatf("STATUS %08h while the words wait, expected post-processing busy alone", value));
@@ -868,6 +882,10 @@ module cbt_tb;
     read_register(PING_COUNT, value);
     if (value !== count + 1)
       fail($sformatf("PING_COUNT %08h after the held ping, expected %08h", value, count + 1));
+    read_register(CENTRE_USED, used);
+    if (used !== pending_centre)
+      fail($sformatf("CENTRE_USED %08h after the held ping, expected %08h written at the last tracking update",
+                     used, pending_centre));
 
     // A lost ping moves LOST_COUNT before its words go, and rst_n drops the word that waits
     write_register(THRESHOLD, 32'h07FF_FFFF);
@@ -917,7 +935,7 @@ module cbt_tb;
           @(posedge reg_req);
           repeat (offset) @(negedge clk);
           reg_rst_n = 1'b0;
-          repeat (3) @(negedge reg_clk);
+          repeat (4) @(negedge reg_clk);
           reg_rst_n = 1'b1;
         end
       join
@@ -951,7 +969,7 @@ module cbt_tb;
         @(negedge rst_n);
         @(negedge reg_clk);
         reg_rst_n = 1'b0;
-        repeat (3) @(negedge reg_clk);
+        repeat (4) @(negedge reg_clk);
         reg_rst_n = 1'b1;
         release_ps = now_ps();
         register_access(1'b0, GAIN, '0, value, aborted);
@@ -1302,7 +1320,7 @@ module cbt_tb;
     // Reset, then CAPABILITY read on the first reg_clk edge after reg_rst_n rises
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
-    repeat (3) @(negedge reg_clk);
+    repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     port_monitor_on = 1'b1;
     register_access(1'b0, CAPABILITY, '0, capability, aborted);

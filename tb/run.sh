@@ -18,8 +18,15 @@ verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   tb/clock_gate_model.sv > $build/verilator.log 2>&1 || { tail -40 $build/verilator.log; exit 1; }
 
+# The handshake bench looks inside the design, so it is built on its own and is not one of the sign-off runs.
+verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --build-jobs 4 \
+  --top-module handshake_reset_tb -Mdir $build/handshake_obj -o handshake_reset_tb \
+  tb/handshake_reset_tb.sv $rtl/*.sv \
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/clock_gate_model.sv > $build/handshake_verilator.log 2>&1 || { tail -40 $build/handshake_verilator.log; exit 1; }
+
 # Runs
-tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions status_poll"}
+tests=${*:-"workload latency stalls core_reset port_reset registers limits tracking broadband collisions result_centre status_poll handshake_reset"}
 failed=0
 total_start=$(date +%s.%N)
 for test in $tests; do
@@ -29,7 +36,11 @@ for test in $tests; do
     cases=$written_cases
     [ -s $cases/status_poll/commands.hex ] || python3 tests/make_status_poll.py --out $cases > /dev/null
   fi
-  $build/obj/cbt_tb +test=$test +period_ns=8.7 +cases=$cases > $build/$test.log 2>&1 || true
+  if [ $test = handshake_reset ]; then
+    $build/handshake_obj/handshake_reset_tb > $build/$test.log 2>&1 || true
+  else
+    $build/obj/cbt_tb +test=$test +period_ns=8.7 +cases=$cases > $build/$test.log 2>&1 || true
+  fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if grep -q "^BENCH PASS" $build/$test.log && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $build/$test.log; then
     verdict=PASS
