@@ -117,9 +117,11 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - ``reg_rst_n`` asserts while a write crosses to the core. A port whose request registers are reset can
        present a cleared or half-cleared request, which writes a register that was never addressed.
      - medium
-     - The port's request registers have no reset. The written register ends at the old or the new value, and
-       a repeated identical write is harmless.
-     - Bench run port_reset
+     - The port's request registers have no reset and do not load during the port reset. ``reg_rst_n`` is
+       synchronised on assertion as well as release in each clock domain, so the core's write strobe, the clock
+       gate enables and the bundle load change only at their own clock's edges. The written register ends at
+       the old or the new value, the write fires at most once, and a repeated identical write is harmless.
+     - Bench run port_reset; the handshake bench (reset inside a write, strobes only at ``clk`` edges)
    * - DR15
      - ``rst_n`` asserts in the cycle in which a read is performed, so the read data mixes old and reset bits.
      - medium

@@ -332,8 +332,12 @@ Resets
        held low for at least four ``clk`` cycles with ``clk`` running. A reset applied while ``clk`` is stopped
        has no effect until the clock runs.
    * - ``reg_rst_n``
-     - Active low, asynchronous. It takes effect at once in both clock domains and is released inside by one
-       synchroniser per domain. It must be held low for at least one ``reg_clk`` cycle.
+     - Active low, asynchronous to both clocks. Assertion and release are both synchronised inside, once in each
+       clock domain, so it must be held low for at least four cycles of each clock with both clocks running. A
+       reset applied while a clock is stopped has no effect on that clock's side until the clock runs.
+
+``clk`` may stop only between windows while STATUS[2:0] is 0, and ``reg_clk`` only while no access is in flight.
+An access presented while ``clk`` is stopped waits for it.
 
 Each reset can be applied alone. The core reset leaves the register port working, and the port reset leaves the
 core and both streams running. What each reset does at the ports is given in *Rutland-CBT interface*, section

@@ -186,7 +186,8 @@ it needs, it is low. What happens to an accepted word depends on where it falls:
 - The following words are stored at indices 1 to 2,047. The 2,048th word completes the window.
 - A word with ``smp_first`` at an index of 1 to 2,047 ends the running window, which is dropped and counted in
   DROP_COUNT, and starts a new one. The ping before the dropped window is then forgotten, so the new window is
-  stored as a first ping and no search follows it.
+  stored as a first ping and no search follows it. The tracked centre, CENTRE_USED and a CENTRE write not yet
+  taken by a snapshot are kept.
 
 The first complete window after a core reset, and the first after a dropped window, are stored without a search.
 Every later complete window is searched against the one before it and produces one ping of results.
@@ -249,7 +250,8 @@ write, ``reg_wdata``, and holds them steady until ``reg_ack`` is high. ``reg_ack
 acknowledge. ``reg_rdata`` keeps its value until the next acknowledge. The master may present the next request in
 the cycle after ``reg_ack``, and the port takes it once both handshake levels have returned to low.
 
-The access crosses to ``clk`` and back, so its length is not fixed. At the specified clock periods ``reg_ack``
+The access crosses to ``clk`` and back, so its length is not fixed. Either clock may run slower than specified,
+in any ratio to the other. Only the access length changes. At the specified clock periods ``reg_ack``
 rises at the third ``reg_clk`` edge after the edge at which the port takes the request, and the port takes the
 next request six cycles after the previous one, because the acknowledge level must be seen to fall first. A late
 synchroniser resolution adds a cycle to either. The master must wait for ``reg_ack`` and not count cycles.
@@ -316,14 +318,15 @@ the same effect as writing it once. Unused bits read as 0 unless noted.
    * - 0x08
      - STATUS
      - RO
-     - [0] search busy, [1] post-processing busy, [2] search pending, [3] previous window held, [4] buffer 1
+     - [0] search busy, [1] post-processing busy, [2] search pending, [3] previous window held (a complete
+       window that the next complete window is searched against, cleared by a dropped window), [4] buffer 1
        current
      - 0x00000010
      - See below for [1]
    * - 0x09
      - CENTRE_USED
      - RO
-     - [11:0] centre taken by the last snapshot, read sign-extended
+     - [11:0] search centre of the ping whose results are shown, read sign-extended
      - 0
      -
    * - 0x0A
@@ -375,15 +378,16 @@ the same effect as writing it once. Unused bits read as 0 unless noted.
      - 0
      -
 
-The fine lag in PEAK_b is relative to CENTRE_USED. The result registers PEAK_b, MAG_b, PHASE_b and DISP_b all
-change together with PING_COUNT, in the cycle after a ping's fourth word is transferred, so a single read always
-returns a field of one complete ping. Software that reads several of them and needs them from the same ping reads
-PING_COUNT before and after and repeats the set if it changed. The arithmetic behind them is given in
-*Rutland-CBT specification*, section Arithmetic.
+The fine lag in PEAK_b is relative to CENTRE_USED. The result registers CENTRE_USED, PEAK_b, MAG_b, PHASE_b and
+DISP_b all change together with PING_COUNT, at the ``clk`` edge after the one that transfers a ping's fourth word,
+so a single read always returns a field of one complete ping. Software that reads several of them and needs
+them from the same ping reads PING_COUNT before and after and repeats the set if it changed. The arithmetic
+behind them is given in *Rutland-CBT specification*, section Arithmetic.
 
-CENTRE_TRACKED and LOST_COUNT do not wait for the words. They change in the resolver's first cycles on a ping,
-around the time its first word is offered, so while ``disp_ready`` holds a ping's words they already show that
-ping and PING_COUNT still shows the one before.
+CENTRE_TRACKED and LOST_COUNT do not wait for the words to be transferred. LOST_COUNT changes before the ping's
+first word is offered, and CENTRE_TRACKED at the second ``clk`` edge after the one at which ``disp_valid`` rises for
+that word. While ``disp_ready`` holds a ping's words, both therefore show that ping from then on, and PING_COUNT
+still shows the one before.
 
 STATUS follows a ping as shown below. Bits [2:0] read 0 only when the block is idle, so a single read of 0 in
 those bits means that no window waits and that every ping has been processed and its words transferred.
@@ -413,6 +417,9 @@ those bits means that no window waits and that every ping has been processed and
      - 0
      - 0
 
+STATUS[0] falls at the eighth ``clk`` edge after the edge at which ``smp_ready`` rises at the end of the search,
+and STATUS[1] at the edge that transfers the ping's fourth word.
+
 STATUS[1] is the OR of the busy flags of the peak, phase and resolver units and of the done pulses with which
 the peak and phase units start the next unit. It therefore stays at 1 from the start of a search until the
 resolver has finished, including the cycle of each handoff in between. STATUS[2] rises in the cycle after a
@@ -421,11 +428,16 @@ in that one cycle on an idle block therefore still shows bits [2:0] at 0, and th
 
 The configuration registers (CONTROL, WINDOW_START, CENTRE, GAIN, THRESHOLD, BB_LAG) take effect through a
 snapshot taken when a search starts. A search starts after the previous ping's fourth word has been transferred
-and its tracking update is done. At the snapshot the search centre is chosen as follows:
+and its tracking update is done. The snapshot is taken at the third ``clk`` edge after the edge that accepts the
+window's last word, or at the second edge after the edge that transfers the previous ping's fourth word if that is
+later. At the snapshot the search centre is chosen as follows:
 
 - If CENTRE has been written since the last snapshot, the search uses the CENTRE value, and the tracked centre is
   set to it.
 - Otherwise the search uses the tracked centre.
+
+CENTRE_TRACKED therefore shows the new search's centre from the snapshot on, and CENTRE_USED shows it once the
+ping's results are published.
 
 While the snapshot's TRACK bit is set, the ping's tracking update then replaces the tracked centre, unless CENTRE
 has been written since the snapshot or no beam is above threshold. CENTRE itself always reads back what software
@@ -438,10 +450,14 @@ Resets
 ``rst_n`` resets the core and ``reg_rst_n`` resets the register port. Each can be asserted alone. ``rst_n`` is
 synchronised on both edges: the core enters reset at the third ``clk`` edge after ``rst_n`` falls and leaves it
 at the third edge after ``rst_n`` rises, give or take one edge for synchroniser resolution. ``rst_n`` must be held
-low for at least four ``clk`` cycles with ``clk`` running. ``reg_rst_n`` takes effect at once in both clock
-domains and is released in each domain by its own synchroniser, two edges of that domain's clock after it rises.
+low for at least four ``clk`` cycles with ``clk`` running. ``reg_rst_n`` is synchronised on both edges too, once in
+each domain: the core side of the handshake enters reset at the third ``clk`` edge after ``reg_rst_n`` falls and
+the port at the third ``reg_clk`` edge, and each leaves it at the third edge of its own clock after ``reg_rst_n``
+rises, give or take one edge. ``reg_rst_n`` must be held low for at least four cycles of each clock with both
+clocks running.
 
-The Bench column here and in Collisions names the testbench run (``+test=NAME``) that shows the outcome.
+The Bench column here and in Collisions names the testbench run (``+test=NAME``) that shows the outcome. The
+handshake bench is a second, smaller testbench that watches the core side of the handshake inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +475,10 @@ The Bench column here and in Collisions names the testbench run (``+test=NAME``)
        that reaches the core later waits, unacknowledged, and is performed when the core leaves reset.
      - ``core_reset``, ``collisions``
    * - ``reg_rst_n`` alone
-     - ``reg_ack`` and ``reg_rdata`` go to 0 and both sides of the handshake return to idle. A request whose
-       access had already been performed in the core keeps its effect, and its acknowledge is discarded. The
-       core, its registers and both streams continue unchanged. No request is taken while the port is in reset.
+     - When the port enters reset, ``reg_ack`` and ``reg_rdata`` go to 0, and both sides of the handshake are
+       idle once both have entered it. A request whose access the core performed before its side entered reset
+       keeps its effect. Its acknowledge is discarded, unless it comes before the port enters reset. The core,
+       its registers and both streams continue unchanged. No request is taken while the port is in reset.
      - ``port_reset``, ``collisions``
    * - A transfer in the first cycle after the core reset ends
      - ``smp_ready`` rises one cycle after the core reset ends. A word offered from the first cycle is accepted
@@ -493,16 +510,17 @@ edge too, the one at which the core side of the handshake fires. A write there u
 and a read returns the value the register held in the cycle before it. If both fall on the same edge, the outcome
 is as follows. Note that a write in the snapshot's own cycle misses that snapshot, while a CENTRE write in the
 update's own cycle beats the update. The event is the snapshot for the first two result columns and the tracking
-update for the last two.
+update for the last two. The snapshot shows in CENTRE_TRACKED when CENTRE has been written since the last one.
+CENTRE_USED is not timed against either event, because it changes with the ping's results.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 17 27 17 17
 
    * - Access edge
-     - CENTRE_USED read
+     - CENTRE_TRACKED read against the snapshot
      - CENTRE write against the snapshot
-     - CENTRE_TRACKED read
+     - CENTRE_TRACKED read against the update
      - CENTRE write against the update
    * - One cycle before the event
      - Previous centre
@@ -515,7 +533,7 @@ update for the last two.
      - Snapshot's centre
      - Update dropped
    * - One cycle after the event
-     - New centre
+     - Written centre
      - Used by the next search
      - Updated centre
      - Update kept until the next snapshot
@@ -526,6 +544,7 @@ edge as CENTRE, so a write to any of them in the snapshot's cycle also applies f
 run below uses CENTRE alone. The ``collisions`` run shows this table. It holds back the last word of a window to move the snapshot, or the update
 that follows some 17,600 cycles later at 8 lanes, one ``clk`` cycle at a time against a register access started
 on a fixed ``reg_clk`` edge, over five offsets. At each offset it makes one ping with a read and one with a write.
+For the snapshot's read, CENTRE is written before the ping.
 The read and the write reach the core at the same edge, so the run compares the two and does not depend on the
 crossing's own latency.
 
@@ -548,13 +567,14 @@ Other collisions
    * - A configuration register written while the ping before is still held by ``disp_ready``
      - The search waits for the held words, so the write is in time for its snapshot.
      - ``stalls``
-   * - A result register or PING_COUNT read while the next ping is post-processed or its words wait
+   * - A result register (CENTRE_USED among them) or PING_COUNT read while the next ping is post-processed or its
+       words wait
      - The previous ping is returned. The new ping appears in all of them together after its fourth word.
-     - ``collisions``, ``stalls``
+     - ``collisions``, ``stalls``, ``result_centre``
    * - CENTRE_TRACKED or LOST_COUNT read while a ping's first word waits on ``disp_ready``
-     - The value already includes that ping.
+     - The value already includes that ping when read from the third edge after the first word is offered.
      - ``collisions``
-   * - STATUS, CENTRE_USED, CENTRE_TRACKED or a counter read at the edge at which it changes
+   * - STATUS, CENTRE_TRACKED or a counter read at the edge at which it changes
      - The value from before the change is returned, and a read one edge later returns the new one. Because the
        port is asynchronous to ``clk``, the order is free from the master's side.
      - ``collisions``
@@ -562,12 +582,12 @@ Other collisions
      - STATUS[1] reads 1. The read sees the unit that finishes or the one that starts.
      - ``status_poll``
    * - ``reg_rst_n`` asserted during a write
-     - The register ends at the old or at the new value. If the master repeats the request after the reset, the
-       same write can be performed twice, which is harmless.
-     - ``port_reset``
+     - The register ends at the old or at the new value, and the write is performed at most once. If the master
+       repeats the request after the reset, the same write can be performed again, which is harmless.
+     - ``port_reset``, handshake bench
    * - ``reg_rst_n`` asserted during a read
-     - The read is not acknowledged, and no acknowledge of it appears after the reset. A repeated read returns
-       the current value.
+     - The read is acknowledged only if the acknowledge comes before the port enters reset, and no acknowledge
+       of it appears after the reset. A repeated read returns the current value.
      - ``collisions``
    * - ``rst_n`` asserted during a read
      - The read returns the value from before the reset or the reset value, depending on whether the access was

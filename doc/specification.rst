@@ -117,7 +117,7 @@ Dropped window
    A word with ``smp_first`` that arrives while a window is still short of 2,048 words ends that window. The
    short window is dropped, DROP_COUNT counts it, the sequencer forgets the previous ping, and the new window
    starts at index 0 in the same buffer. The new window is then treated as a first ping, so no search follows
-   it.
+   it. The tracked centre, CENTRE_USED and a CENTRE write not yet taken by a snapshot are kept.
 
 Stalled output
    The search only starts when the resolver has sent all four words of the previous ping. If ``disp_ready`` stays
@@ -443,12 +443,12 @@ Resets
    * - ``u_handshake_reset``
      - ``clk``
      - ``reg_rst_n``
-     - Two stages, asynchronous assertion, synchronous release
+     - Three stages without reset. Assertion and release are both synchronous, at the third ``clk`` edge
      - The request synchroniser, acknowledge level and read-data hold register in ``cbt_regs``
    * - ``u_port_reset``
      - ``reg_clk``
      - ``reg_rst_n``
-     - Two stages, asynchronous assertion, synchronous release
+     - Three stages without reset. Assertion and release are both synchronous, at the third ``reg_clk`` edge
      - ``cbt_reg_port``
 
 ``test_mode`` bypasses all three, so that the reset pins act on the flops directly during scan test.
@@ -461,8 +461,13 @@ during the reset waits until the core leaves it. This is why ``rst_n`` is synchr
 release, and why it must be held low for at least four ``clk`` cycles with ``clk`` running.
 
 A port reset alone returns both sides of the handshake to idle and leaves the core, its registers and both
-streams untouched. The bundle registers of the port have no reset. A write that meets the reset is then either
-performed as requested or not performed at all, and never written from a cleared or half-cleared bundle. What
+streams untouched. The core side of the handshake drives the write enables and clock gates of registers that
+``reg_rst_n`` does not reset, and the port side drives the load of the request bundle. Each side therefore enters
+and leaves reset at an edge of its own clock, so none of these enables changes between edges. The bundle
+registers have no reset and do not load during the port reset, because the core side enters its reset on its
+own clock and may still perform the access that was due. A write that meets the reset is then either performed
+once as requested or not performed at all, and never written from a cleared or half-cleared bundle. This is why
+``reg_rst_n``, like ``rst_n``, must be held low for at least four cycles of each clock with both clocks running. What
 each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
 
 Scan and clock gating
@@ -480,7 +485,7 @@ shift opens them all. The gates are:
 - three in the writer, on the word register, the write register and the write data, each open for the word
   that moves into it,
 - one on the configuration registers and snapshot, open for a register write or the snapshot,
-- one on the per-beam result registers, open when a ping's fourth word is accepted,
+- one on the per-beam result registers and the centre they belong to, open when a ping's fourth word is accepted,
 - one in each post-processing unit, open while that unit works.
 
 Release 2.0 adds the gates below on registers that release 1.1 clocked in every cycle but loaded rarely. Each gate

@@ -47,7 +47,7 @@ project's scripts in the same run, unless a row says otherwise.
 | power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW |
 | workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) |
 | clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) |
-| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench) |
+| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench). Ping: the span from the first word of the first searched window to the last ping's fourth word, divided by the pings searched, on the workload case; the steady-state period is 19,492. Latency: from the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth word, with `disp_ready` high (*Rutland-CBT interface*, Latency) |
 | function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) |
 | ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs |
 | setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 |
@@ -164,8 +164,8 @@ are S10's, at 217846d, unless a row says otherwise (runs/busy_fix.rst).
 |---|---|---|---|
 | cells | 34,455 sizing count, 45,734 flow synthesis of 1.0 (locked bound 64,000) | 1.0's 52,811 placed cells and one OR3 (52,812); the patched RTL synthesises to 45,715 | S10, 217846d |
 | lanes | 4, 8 or 12 | 8 built; the bench also runs the 4- and 12-lane blocks | S10 bench, 217846d |
-| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616 | S10 bench, 217846d |
-| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526 | S10 bench, 217846d |
+| result latency | 512 x 32 + 2,048 = 18,432 cycles | 17,616, from the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth word, with `disp_ready` high | S10 bench, 217846d |
+| ping throughput | 512 x 32 + 4,096 = 20,480 cycles | 19,526, the span from the first word of the first searched window to the last ping's fourth word, divided by the pings searched, on the workload case; the steady-state period is 19,492 | S10 bench, 217846d |
 | STATUS during a ping | bits [2:0] never all 0 from the end of a window to the ping's last word | 0 idle reads of 17,861 inside 28 pings; release 1.0's RTL gives 2, one at each handoff | status_poll in S10's bench, and runs/busy_fix/status_poll_runs.txt at 5b52fa2 |
 | read address to lane operand | 4 cycles at most | 4, held by the assertion in `cbt_read_mux`; the planted extra stage fails the bench | S10 faults, 217846d |
 | ECO | one functional change on 1.0's final database, no cell moved | 1 cell added, 0 removed, 0 resized, 0 moved; 47 nets re-routed; ports, pins, pin order, outline, placement and clock tree unchanged | S10 frozen, 217846d |
