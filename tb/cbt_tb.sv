@@ -79,6 +79,7 @@ module cbt_tb;
   // Run setup
   string test_name;
   real period_ns;
+  real clk_stretch = 1.0;
   real reg_phase_ns;
   int seed = 0;
   bit stalls = 1'b0;
@@ -630,6 +631,57 @@ module cbt_tb;
     $display("reg_rst_n during a WINDOW_START write: %0d offsets performed it, %0d dropped it", written, dropped);
     if (written == 0 || dropped == 0)
       fail("the port reset sweep does not straddle the register access");
+  endtask
+
+  // reg_rst_n falls just after the port takes a WINDOW_START write, with clk slowed to 100 ns so that the core
+  // side performs that access while the port is already in reset. The master then presents a BB_LAG write
+  // and withdraws it before the release. The port must hold the bundle through its reset, so WINDOW_START
+  // ends at the old or the new value and BB_LAG, never taken, is unchanged.
+  task automatic port_reset_slow_clk();
+    logic [31:0] start_old;
+    logic [31:0] start_new;
+    logic [31:0] lag_old;
+    logic [31:0] lag_new;
+    logic [31:0] value;
+    read_register(WINDOW_START, start_old);
+    read_register(BB_LAG, lag_old);
+    start_new = start_old ^ 32'h155;
+    lag_new = lag_old == 32'd200 ? 32'd300 : 32'd200;
+
+    clk_stretch = 100.0 / period_ns;
+    repeat (2) @(negedge clk);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = WINDOW_START;
+    reg_wdata = start_new;
+    access_open = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    access_open = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_addr = BB_LAG;
+    reg_wdata = lag_new;
+    repeat (5) @(negedge reg_clk);
+    reg_req = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+    clk_stretch = 1.0;
+    repeat (8) @(negedge clk);
+
+    read_register(BB_LAG, value);
+    if (value !== lag_old)
+      fail($sformatf("BB_LAG is %08h after a write presented during the port reset, expected %08h", value,
+                     lag_old));
+    read_register(WINDOW_START, value);
+    if (value !== start_old && value !== start_new)
+      fail($sformatf("WINDOW_START is %08h after reg_rst_n with clk slowed, expected %08h or %08h", value,
+                     start_old, start_new));
+    $display("reg_rst_n with clk at 100 ns: WINDOW_START %s, BB_LAG unchanged",
+             value === start_new ? "written" : "kept");
   endtask
 
   // Collision sweeps
@@ -1310,7 +1362,7 @@ module cbt_tb;
     load_case();
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(period_ns / 2.0 * clk_stretch) clk = ~clk;
       begin
         #(reg_phase_ns);
         forever #(REG_HALF_PS / 1000.0) reg_clk = ~reg_clk;
@@ -1350,8 +1402,10 @@ module cbt_tb;
 
     if (test_name == "core_reset")
       core_reset_sweep();
-    if (test_name == "port_reset")
+    if (test_name == "port_reset") begin
       port_reset_sweep();
+      port_reset_slow_clk();
+    end
     if (test_name == "collisions")
       collision_sweeps();
 
