@@ -45,9 +45,13 @@ were read from the code instead, with these conclusions. Line numbers are those 
        ``tag_d3``. In those cycles ``rd_data`` of every bank is 0, because ``sel_q`` resets to 0 and is set
        only by a read, so ``op_prev`` loads its own reset value. From then on both mutants load ``op_prev`` in
        every cycle, which the row above argues is not seen. Equivalent, by the same reading; not proved.
-   * - ``cbt_reg_port.sv:37``, ``start`` stuck at 1 on the bundle load
-     - The core reads the bundle only in its single access, which falls between the raised request level and the
-       acknowledge. The interface requires the master to hold its request until ``reg_ack`` in that interval,
-       so only a master that breaks the protocol sees it. Not equivalent, but no compliant test can show it.
 
 The bench runs at 8 lanes only, so the 12-lane mask is not exercised in sign-off.
+
+Since reg_rst_n is synchronised on assertion (45fe2dd), the core side of the handshake can still perform an
+access while the port is in reset, and the port must hold its bundle through that reset. The survivor
+``start`` stuck at 1 on the bundle load is then no longer unseen by a compliant master, and the port_reset run
+has a case for it (5aa69c0): with ``clk`` slowed to 100 ns, a write presented during the port reset and
+withdrawn before the release must change nothing. `signoff run signoff/cbt.toml --only mutants,coverage` at
+5aa69c0 caught it and left the six above, 26 of 30 over all modules and 17 of 20 in control logic, with lines
+at 97.6% and branches at 95.6%.
