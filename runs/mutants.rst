@@ -53,5 +53,5 @@ access while the port is in reset, and the port must hold its bundle through tha
 ``start`` stuck at 1 on the bundle load is then no longer unseen by a compliant master, and the port_reset run
 has a case for it (5aa69c0): with ``clk`` slowed to 100 ns, a write presented during the port reset and
 withdrawn before the release must change nothing. `signoff run signoff/cbt.toml --only mutants,coverage` at
-5aa69c0 caught it and left the six above, 26 of 30 over all modules and 17 of 20 in control logic, with lines
+5aa69c0 caught it and left the seven above, 26 of 30 over all modules and 17 of 20 in control logic, with lines
 at 97.6% and branches at 95.6%.
