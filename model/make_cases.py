@@ -1003,10 +1003,7 @@ def case_collisions(directory):
 
 def case_result_centre(directory):
     case = Case("result_centre", 112)
-    case.write(CONTROL, 0)
-    case.write(WINDOW_START, 600)
-    case.write(THRESHOLD, 0)
-    case.write(CENTRE, 0)
+    case.configure(False, 600, 0, model.GAIN_RESET, 0, 1)
 
     # window B is window A moved by five samples, so B's peak sits at fine lag +5.0 from centre 0
     first = noise_window(case.rng, 20.0, WINDOW + 5)

@@ -332,8 +332,9 @@ def centre_write_during_search():
     session.idle(200)
     session.write(CENTRE, 5)
     session.write(GAIN, 0x001000)
-    expect(session.read(CENTRE_USED) == 0xFFFFFFFD)
+    expect(session.read(CENTRE_USED) == 0, "CENTRE_USED waits for the ping's results")
     session.wait_disp(4)
+    expect(session.read(CENTRE_USED) == 0xFFFFFFFD, "CENTRE_USED moves with the results")
     expect(session.read(CENTRE_TRACKED) == 0xFFFFFFFD, "tracking update dropped after a CENTRE write")
     session.send(samples(windows[2]))
     session.wait_disp(8)
@@ -412,7 +413,8 @@ def timing_dependent_commands_rejected():
     configure(session)
     session.send(samples(windows[0]))
     session.send(samples(windows[1]))
-    for attempt in (lambda: session.read(STATUS), lambda: session.write(GAIN, 1), lambda: session.read(CENTRE_USED)):
+    for attempt in (lambda: session.read(STATUS), lambda: session.write(GAIN, 1),
+                    lambda: session.read(CENTRE_TRACKED)):
         try:
             attempt()
         except OrderError:
@@ -421,7 +423,8 @@ def timing_dependent_commands_rejected():
     session.idle(100)
     session.write(GAIN, 0x000900)
     session.idle(20000)
-    for attempt in (lambda: session.write(CENTRE, 1), lambda: session.read(PING_COUNT), session.core_reset):
+    for attempt in (lambda: session.write(CENTRE, 1), lambda: session.read(PING_COUNT),
+                    lambda: session.read(CENTRE_USED), session.core_reset):
         try:
             attempt()
         except OrderError:
@@ -468,10 +471,11 @@ def held_output_defers_search():
         raise AssertionError("command that depends on the held ping accepted")
     session.write(GAIN, 0x000900)
     session.write(CONTROL, 0)
-    expect(session.read(PING_COUNT) == 0 and session.read(CENTRE_USED) == 0xFFFFFFFC)
+    expect(session.read(PING_COUNT) == 0 and session.read(CENTRE_USED) == 0, "held ping's centre not yet shown")
     session.release()
     session.wait_disp(8)
     first, second = session.core.searches
+    expect(first.config.centre == -4 and session.read(CENTRE_USED) == second.config.centre & 0xFFFFFFFF)
     expect(first.config.gain == 0x000800 and first.config.track, "held ping keeps its snapshot")
     expect(second.config.gain == 0x000900 and not second.config.track, "snapshot taken at the release")
     expect(second.config.centre == first.new_centre, "next search uses the held ping's update")
@@ -522,7 +526,7 @@ def cases_are_current_and_well_formed():
     built = cases.build(fresh, verbose=False)
     names = sorted(c.name for c in built)
     expect(names == sorted(["workload", "latency", "stalls", "core_reset", "port_reset", "registers", "limits",
-                            "tracking", "broadband", "lag_window", "collisions"]))
+                            "tracking", "broadband", "lag_window", "collisions", "result_centre"]))
     for name in names:
         for file in ("samples.hex", "commands.hex", "expect.hex"):
             expect((committed / name / file).exists(), f"{name}/{file} missing, run model/make_cases.py")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's lock, design, bench, mutant and coverage checks, the model's self-checks,
-# the flow through placement with the floorplan and scan check, sign-off's early check of the placed
+# the handshake bench, the flow through placement with the floorplan and scan check, sign-off's early check of the placed
 # database, and the four-state simulation.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -16,6 +16,9 @@ PDK_ROOT=$kit_copy signoff run signoff/cbt.toml --only lock,design,bench,mutants
 
 # Reference model self-checks, which end with the 'N passed, N failed' line
 python3 model/test_model.py
+
+# Port reset against the core side of the handshake, a bench that looks inside the design
+PDK_ROOT=$kit_copy tb/run.sh handshake_reset
 
 # Flow through placement, floorplan and scan targets, and the setup script's refusal
 make ci-flow
