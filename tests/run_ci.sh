@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's lock, design, bench, mutant and coverage checks, the model's self-checks,
-# the handshake bench, the flow through placement with the floorplan and scan check, sign-off's early check of the placed
-# database, and the four-state simulation.
+# the handshake bench, the flow through placement with the floorplan and scan check, sign-off's early check of
+# the placed database, and the four-state simulation.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
