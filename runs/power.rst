@@ -699,3 +699,18 @@ other run. It was stopped at 06:10 for this landing. From the KLayout logs and r
 
 So the front-end extra set and LU.c and LU.c1 have not finished on any release's GDS; on release 1.0's, A5b's
 round 1 and A6's they ran for up to 148 minutes without a result.
+
+A7: clean run of 4e1407c, release 2.0's landing commit
+-------------------------------------------------------
+
+A7 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 4e1407c with an empty build folder,
+on a new machine, from 12:11 to 14:26 UTC on 2026-12-25 (135 minutes, pinned to cores 0 to 7, beside C1 on
+cores 8 to 14). 4e1407c differs from A6's fb9d4da in the fault's ``needs`` entry in signoff/cbt.toml,
+runs/signoff.csv and the records. Its final database (eco3/6_final.odb) has A6's MD5, bb188474, and the figures
+it wrote to runs/signoff.csv equal the committed ones, so the file is unchanged.
+
+It ended ``SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record``, with ``faults`` passed (2 of
+2), and every project script passed: scan shift through 8 chains, four-state, measure-targets (SRAM advance
+1.030 to 1.112 ns) and sram-hold (A_ADDR +0.499 ns at slow, +0.191 ns at fast). Its figures are A6's: setup
++0.105 ns, hold +0.037 ns at fast, power 33.107 mW, energy 28,839 nJ. Mutants were 26 of 30 and 16 of 20, as in
+A6. The run took 135 minutes here against A6's 274 on the earlier machine. Excerpt: runs/power/a7_signoff.txt.

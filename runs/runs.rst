@@ -319,6 +319,15 @@ Runs
      - 0
      - 0
      - 766,433 um2 of cells
+   * - A7, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of release 2.0's landing commit on a new machine (runs/power.rst)
+     - 4e1407c
+     - SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record; final database equal to A6's by MD5; scripts pass; 135 min
+     - +0.105
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 766,433 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
