@@ -30,9 +30,9 @@ passed, and A6r, `signoff run signoff/cbt.toml --release` at a54d577, ended `SIG
 Release 2.0 cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy
 from 40,128 to 28,839 nJ (71.9%).
 
-Not yet done for the release: a clean `make signoff` at the landing commit. A6 ran at fb9d4da; later commits
-change the fault's `needs` in signoff/cbt.toml, runs/signoff.csv and the records; the ECO rounds read signoff/cbt.toml only for sign-off's
-extraction, which the fault entry does not touch, so a clean run at head is expected to give A6's database again, but it has not run (see Open).
+A7, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of release 2.0's landing commit 4e1407c on a new
+machine, ended `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 135 minutes. Its final
+database has A6's MD5, its figures equal A6's, and every project script passed (runs/power/a7_signoff.txt).
 
 Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
@@ -58,7 +58,7 @@ project's scripts in the same run, unless a row says otherwise.
 | SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) |
 | static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean |
 | coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`; A7, clean at 4e1407c: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` |
 
 ## Release 2.0
 
@@ -124,9 +124,8 @@ What was run (runs/power.rst, runs/runs.rst):
 
 Open:
 
-- No clean `make signoff` at the landing commit. A6 is one at fb9d4da, and failed only the planted-fault check
-  on our configuration; the release verdict A6r is on A6's database at a54d577, not on a clean rebuild there.
-  The commits after fb9d4da change signoff/cbt.toml's fault entry, runs/signoff.csv and the records only.
+- Settled since: A7, a clean `make signoff` of the landing commit 4e1407c, ended `SIGNOFF PASS` with A6's final
+  database (runs/power.rst).
 - The proof against release 1.1's RTL on A6's netlist (runs/power/a6_proof_1_1.txt) found exactly the 512
   bank output registers (`dout_q`) with a different next state, as designed: release 1.1 loaded them in every
   cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the cycle
