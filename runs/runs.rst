@@ -328,6 +328,15 @@ Runs
      - 0
      - 0
      - 766,433 um2 of cells
+   * - C1, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of the register file fixes (runs/register_fix.rst)
+     - 5c48758
+     - SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack (one endpoint, u_phase/x[22], -0.000449 ns at slow); power 33.161 mW, 28,889 nJ; scripts pass; 166 min
+     - -0.000449
+     - -0.000449
+     - +0.050
+     - 0
+     - 0
+     - 767,330 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)

@@ -1,0 +1,151 @@
+Register file fixes and the sign-off variant
+============================================
+
+Three faults went into one change and one layout. Two were in ``cbt_regs`` and one in the sign-off
+configuration.
+
+CENTRE_USED against the results
+-------------------------------
+
+The fine lag in PEAK_b is relative to CENTRE_USED, but CENTRE_USED read ``cfg_centre``, which each snapshot loads
+for the next search, while PEAK_b and the other results load at ``ping_done``. From a snapshot to the next
+``ping_done`` (some 17,600 of every 19,492 cycles at 8 lanes) the two came from different pings, so a bracketed
+read of CENTRE_USED and PEAK_b gave the wrong delay whenever the centre moved.
+
+We now keep ``result_centre`` beside the other result registers, loaded from ``cfg_centre`` at ``ping_done``
+behind ``u_result_gate``. The next snapshot comes at least one edge later, so ``cfg_centre`` still holds the
+ping's own centre there. CENTRE_USED reads ``result_centre``, and the snapshot's centre stays visible in
+CENTRE_TRACKED. The model publishes ``centre_used`` in ``finish_ping``.
+
+The new case ``result_centre`` follows the fault: window B is window A moved by five samples, B's first word is
+held on ``disp_ready`` while CENTRE = 20 is written and window C closes, and the bracketed reads follow the
+release. On the previous RTL (rtl/ of 4e1407c) it fails, and on the mended RTL it passes:
+
+.. code-block:: text
+
+   cycle 24973, command 15: READ 0x09 returned 00000014, expected 00000000 under mask ffffffff
+   BENCH FAIL
+
+The registers and stalls cases each change one expected CENTRE_USED read. The collisions run now times the
+snapshot on CENTRE_TRACKED, with a CENTRE write pending before the ping, because CENTRE_USED no longer moves at
+the snapshot.
+
+reg_rst_n inside a write
+------------------------
+
+``u_handshake_reset`` asserted asynchronously, so ``reg_rst_n`` cleared ``u_req_sync`` and ``ack_level`` with
+no relation to ``clk``. ``access``, ``write`` and the enables of ``u_config_gate`` and ``u_hold_gate`` could
+then change inside a ``clk`` edge's window, and a register that ``reg_rst_n`` does not reset could end at a mix
+of old and new bits, or take a held write twice. The port side had the same pattern on ``reg_clk``:
+``req_level`` and ``ack_seen``, cleared asynchronously, drive the load of the request bundle, which has no
+reset.
+
+Both synchronisers are now of the kind that ``u_core_reset`` uses, three flops without reset, so each side
+enters and leaves reset at the third edge of its own clock. Because the core side may now still perform the
+access that was due while the port is already in reset, the bundle no longer loads during the port reset.
+``reg_rst_n`` must be held low for four cycles of each clock with both running. signoff/cbt.toml lists
+``reg_rst_n`` as a synchroniser crossing into the first stage of each.
+
+Zero-delay simulation cannot show a setup window, but it shows a change between edges. The handshake bench
+(tb/handshake_reset_tb.sv, run by tb/run.sh and CI, not a sign-off run because it looks inside the design)
+drops ``reg_rst_n`` at the falling ``clk`` edge in the cycle in which a GAIN write fires, then in a cycle in
+which a performed CENTRE write holds both levels high, and fails on any change of ``write``, ``access``,
+``req_seen`` or ``ack_level`` off a rising ``clk`` edge. On the previous RTL both cases fail:
+
+.. code-block:: text
+
+   BENCH FAIL at 800400: core side changed 4.35 ns after a clk edge (write 0, access 0, req_seen 0, ack_level 0)
+   BENCH FAIL at 1653000: core side changed 4.35 ns after a clk edge (write 0, access 0, req_seen 0, ack_level 0)
+
+On the mended RTL it passes, with each write fired at most once. The port_reset run also gained a case with
+``clk`` slowed to 100 ns, where a write presented during the port reset and withdrawn before the release must
+change nothing. The mutant check's survivor "``start`` stuck at 1 on the bundle load" fails it (BB_LAG reads
+0x000000c8, expected 0x00000100), and `signoff run --only mutants,coverage` at 5aa69c0 caught that mutant (26
+of 30, 17 of 20; lines 97.6%, branches 95.6%).
+
+The sign-off variant
+--------------------
+
+signoff/cbt.toml and signoff/cbt_1_1_proof.toml defaulted to ``eco2``, while the Makefile's ECO_ROUNDS end
+with ``eco3``, which ``make signoff`` judges and ``make handoff`` streams. The release check as the README gives
+it therefore read eco2's database. Both now default to ``eco3``.
+
+C1: clean run of the mended design
+----------------------------------
+
+C1 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 5c48758 with an empty build folder,
+from 12:48 to 15:34 UTC on 2026-12-25 (166 minutes, pinned to cores 8 to 14 beside A7). The mended netlist has
+44,928 synthesised cells against A6's 44,859 and 4,810 registers against 4,796 (the twelve ``result_centre``
+flops and a third stage in each of the two reset synchronisers). It is placed and routed afresh inside the
+frame, routed with 0 violations, and then goes through the same three ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Slack at the start (setup, hold)
+     - Clock slew step
+     - Repair
+   * - 1
+     - -0.838, -0.023
+     - 1 leaf driver up to ``sg13g2_buf_16``, worst 179.1 then 143.6 ps
+     - design: 131 buffers and 86 resized; setup: 36 resized (reported +0.102); 85 hold buffers
+   * - 2
+     - -0.114, +0.046
+     - worst 138.4 ps, the one driver over 135 ps already ``sg13g2_buf_16``
+     - design: 9 buffers; setup: 9 resized (reported +0.029); 6 hold buffers
+   * - 3
+     - -0.001, +0.050
+     - as round 2
+     - design: 3 buffers; setup: 1 resized, "Unable to repair all setup violations" (reported -0.001)
+
+Sign-off on round 3 ended ``SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack; not applicable: rebuilt,
+levels, record``. One endpoint misses setup at slow in func by 0.45 ps:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.000449 ns (at least 0), u_phase/operation[0]$_DFFE_PN0P_/Q to
+   u_phase/x[22]$_DFFE_PN0P_/D; 1 of 15084 endpoints miss, by 0.000449 ns in all
+
+The path (runs/register_fix/c1_setup_path.txt) spends 1.05 ns in ``u_phase/_4663_``, a ``sg13g2_a22oi_1``
+driving 102 fF at a slew of 1.33 ns, and 0.95 ns in the ``sg13g2_nand3_1`` after it. Both are the only size
+of their cell in the kit, so the rounds' setup repair, which sizes and clones but adds no buffer, has nothing
+left to try there. Everything else passed, bench, gatesim, equiv, rtl, crossings (with the new
+``reg_rst_n`` entry), coverage (97.6% lines, 96.0% branches), mutants (26 of 30, 17 of 20), frozen (ports,
+pins, pin order and outline; 52,148 cells added, 0 removed, resized or moved), power, DRC, LVS and IR drop, and
+so did every project script on the same database: scan shift through 8 chains, four-state, measure-targets
+(SRAM advance 0.956 to 1.028 ns on the mean register leaf) and sram-hold (A_CLK slew 0.049 ns; A_ADDR +0.320 ns
+at slow and +0.089 ns at fast, with 9 hold buffers next to the pins). Excerpt: runs/register_fix/c1_signoff.txt.
+
+C1's figures against A6's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A6 (release 2.0)
+     - C1
+   * - Setup at slow, func
+     - +0.105 ns
+     - -0.000449 ns
+   * - Setup at typical, fast; shift at slow
+     - +2.032, +2.998; +28.827 ns
+     - +1.949, +2.942; +27.958 ns
+   * - Hold at fast, typical, slow
+     - +0.037, +0.084, +0.152 ns
+     - +0.050, +0.093, +0.156 ns
+   * - Power on the workload, with sign-off's classes (clock, sequential, combinational, macro, leakage)
+     - 33.107 mW (8.427, 8.978, 8.738, 6.963, 0.013), as in A7's report
+     - 33.161 mW (8.577, 8.920, 8.703, 6.962, 0.013)
+   * - Workload energy
+     - 28,839 nJ
+     - 28,889 nJ
+   * - Clock slew at typical, port skew at slow
+     - 116.6 ps, 0.493 ns
+     - 138.4 ps, 0.358 ns
+   * - IR drop, worst rail
+     - 0.088% (1.05 mV)
+     - 0.155% (1.86 mV)
+   * - Ping and result latency (bench)
+     - 19,526 and 17,616 cycles
+     - 19,526 and 17,616 cycles
