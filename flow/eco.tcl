@@ -258,6 +258,15 @@ puts "eco: $sram_buffers SRAM outputs buffered"
 # sign-off then read -0.126 and -0.103 ns. Sizing keeps the extraction, and cloning remains.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap \
   -verbose
+
+# Sizing cannot help a path whose weak cells are already at their largest size. C1's third round ended at
+# -0.001 ns on u_phase/x[22], behind a sg13g2_a22oi_1 driving 102 fF, the only size of that cell. Where sizing
+# leaves a real violation, the worst paths alone get buffers, with no margin, so a round whose sizing closes adds
+# none.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -verbose
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalisation
