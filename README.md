@@ -20,21 +20,49 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-Head holds release 2.0, a re-implementation of release 1.1 for lower power with the same function, pins and
-outline. Its database comes from A6, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of fb9d4da with
-an empty build folder. A6 met every target of the specification, setup (+0.105 ns) and hold (+0.037 ns) among
-them, and ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults`: the planted fault `busy_gap`
-was judged against a clean copy of the project that lacked the status_poll case's samples, a configuration
-fault of ours. 22f65fe names the samples under the fault's `needs`; on A6's database `--only faults` then
-passed, and A6r, `signoff run signoff/cbt.toml --release` at a54d577, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`.
-Release 2.0 cuts the workload's power from 46.07 to 33.11 mW by sign-off's own power check, and its energy
-from 40,128 to 28,839 nJ (71.9%).
+Head holds release 2.0 with two register-file fixes (see Register file fixes below): CENTRE_USED is now one of
+the result registers, so it always belongs to the ping whose PEAK_b it is read with, and `reg_rst_n` is
+synchronised on assertion in both clock domains, so a port reset can no longer cut a configuration write
+between clock edges. Sign-off also reads the delivered ECO round by default now (`eco3`).
 
-A7, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of release 2.0's landing commit 4e1407c on a new
-machine, ended `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 135 minutes. Its final
-database has A6's MD5, its figures equal A6's, and every project script passed (runs/power/a7_signoff.txt).
+The fixes are not yet signed off. C1, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 5c48758,
+ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack`, with one endpoint of 15,084 at -0.000449
+ns (u_phase/x[22], behind two cells that have no larger size). 9cef18b lets an ECO round buffer the worst
+paths where sizing leaves a real violation. On C1's round 2 database, a third round with that change and
+sign-off's parasitics, slack, electrical and clocks checks passed: setup +0.104 ns, hold +0.050 ns. C2, the
+clean `make signoff` of 9cef18b, is the run that decides, and has no result yet (runs/register_fix.rst).
+
+Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
+passed; not applicable: rebuilt, levels, record` in 135 minutes, with A6's final database (same MD5) and every
+project script passed (runs/power/a7_signoff.txt). It cut the workload's power from 46.07 to 33.11 mW by
+sign-off's own power check, and its energy from 40,128 to 28,839 nJ (71.9%). The release 2.0 figures below
+are A6's and A7's until C2 ends.
 
 Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
+
+## Register file fixes
+
+Two faults in `cbt_regs` and one in the sign-off configuration went into one change (runs/register_fix.rst):
+
+- CENTRE_USED read the centre that each snapshot loads for the next search, while the results load when a
+  ping's fourth word is transferred, so for most of every ping the two came from different pings.
+  `result_centre` now loads with the other results, and CENTRE_TRACKED still shows the snapshot's centre.
+- `reg_rst_n` cleared both sides of the register handshake asynchronously, so the core's write strobe, the
+  configuration gate's enable and the port's bundle load could change inside a clock edge's window. Both
+  reset synchronisers now assert synchronously, each side enters reset at the third edge of its own clock,
+  and the bundle does not load during the port reset. `reg_rst_n` must be held low for four cycles of each
+  clock with both running (*Rutland-CBT interface*, section Resets).
+- signoff/cbt.toml and signoff/cbt_1_1_proof.toml defaulted to `eco2`; both now read `eco3`, the last of the
+  Makefile's ECO_ROUNDS and the round that `make handoff` streams. The release check is therefore `signoff run
+  signoff/cbt.toml --release` as it stands.
+
+Each fault has a test that fails on the RTL before the fix (rtl/ of 4e1407c) and passes after: the bench case
+`result_centre`, and tb/handshake_reset_tb.sv, a second bench that watches the core side of the handshake
+inside the design and so is run by tb/run.sh and CI rather than by sign-off. The port_reset run also gained a
+case with `clk` slowed below `reg_clk`, which catches a mutant that the earlier survivor list argued no
+compliant test could show (runs/mutants.rst). The block was placed and routed afresh for the fixes (C1); no
+ECO script or patch of release 2.0's first layout is left unused, since flow/eco.tcl runs in every round.
 
 ## Release 2.0 targets
 
@@ -293,7 +321,8 @@ release-1-1-proof` also needs the repository's git history, from which it takes 
     bash tests/run_ci.sh
 
 It builds the run-time kit copy and the STATUS poll case (`make cases`), runs `signoff run
-signoff/cbt.toml --only lock,design,bench,mutants,coverage` and the model's self-checks, runs the flow
+signoff/cbt.toml --only lock,design,bench,mutants,coverage`, the model's self-checks and the handshake bench
+(`tb/run.sh handshake_reset`), runs the flow
 through placement (`make ci-flow`: synthesis, floorplan, grid, scan, placement, the supply check, the floorplan
 and scan check and the setup script's refusal), then `signoff run --early` on the placed database and the
 four-state simulation. `.ci/run` installs what it needs and calls it.
@@ -303,7 +332,10 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 `make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the three scripted
 ECO rounds on the routed database). `make signoff` adds the full
 sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
-hold report); at fb9d4da it took 4 h 34 min on 8 threads (A6), 2 h 4 min of it in the three ECO rounds. `make handoff` writes the hand-off views to build/handoff. Each rebuilds the ECO rounds first.
+hold report); at 4e1407c it took 2 h 15 min on 8 threads on this machine (A7), and at 5c48758 2 h 46 min on
+seven cores beside another run (C1). `make handoff` writes the hand-off views to build/handoff. Each rebuilds
+the ECO rounds first. The release check is `signoff run signoff/cbt.toml --release` on a finished build; it
+reads eco3, the delivered round, unless `-D variant=` says otherwise.
 On an existing build, `make signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and
 `FINAL_RESULTS` judge the routed database before the ECO rounds). `make release-1-1-proof` proves the final
 netlist against release 1.1's RTL with sign-off's `rtl` and `equiv` in signoff/cbt_1_1_proof.toml, and `make
