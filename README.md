@@ -105,8 +105,9 @@ them. Release 2.0 changes three things (specification, sections Power, Scan and 
   100 um from its driver gets its own `sg13g2_buf_4` (TR4 and TR5).
 - Three scripted ECO rounds on the routed database, each on sign-off's extraction of the one before: chains of
   three or more rebuffer cells are spliced out, the leaf driver of any register clock pin over 135 ps at
-  typical goes up one size, and setup is repaired by sizing alone, with no new or removed buffers and no pin
-  swaps (a pin swap's nets were timed from placement and read 0.18 ns optimistic in A5b).
+  typical goes up one size, and setup is repaired by sizing, with no removed buffers and no pin swaps (a pin
+  swap's nets were timed from placement and read 0.18 ns optimistic in A5b). Only where sizing leaves a real
+  violation do the worst paths get buffers (9cef18b, after C1).
 
 The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
 the outline, which are release 1.1's (doc/integration.rst). The views were written by `make handoff` on A6's
@@ -149,6 +150,15 @@ What was run (runs/power.rst, runs/runs.rst):
 10. The DRC deck's extra rule sets on A6's GDS (A6s's copy, the same records), from 03:33 to 06:10: LU.a, LU.d,
     LU.d1 and the 88 metal extra rules finished with 0 markers; the front-end set (179 rules), LU.c and LU.c1
     had no result after 148 minutes and were stopped for this landing.
+11. A7, the clean `make signoff` of 4e1407c on a new machine: `SIGNOFF PASS cbt: 31 passed`, A6's final
+    database by MD5 (runs/power.rst).
+12. C1, the clean `make signoff` of the register file fixes at 5c48758: `SIGNOFF FAIL cbt (not signed off): 30
+    passed; failed: slack` at one endpoint by 0.45 ps, every project script passed (runs/register_fix.rst).
+13. On C1's round 2 database, in a second clone with 9cef18b's flow/eco.tcl: round 3 again, sign-off's
+    parasitics, slack, electrical and clocks (passed, setup +0.104 ns), `make release-1-1-proof`, the layout
+    picture and `make handoff` with its checks. A full `make signoff-checks` there failed design, bench,
+    coverage, mutants and gatesim for the clone's own want of build/cases and the scan chain report, which it
+    had not built; C2 is the run that judges them.
 
 Open:
 
@@ -322,7 +332,8 @@ release-1-1-proof` also needs the repository's git history, from which it takes 
 
 It builds the run-time kit copy and the STATUS poll case (`make cases`), runs `signoff run
 signoff/cbt.toml --only lock,design,bench,mutants,coverage`, the model's self-checks and the handshake bench
-(`tb/run.sh handshake_reset`), runs the flow
+(`tb/run.sh handshake_reset`), checks that sign-off's default variant is the Makefile's last ECO round
+(tests/check_variant.sh, and its refusal of a stale one), runs the flow
 through placement (`make ci-flow`: synthesis, floorplan, grid, scan, placement, the supply check, the floorplan
 and scan check and the setup script's refusal), then `signoff run --early` on the placed database and the
 four-state simulation. `.ci/run` installs what it needs and calls it.
