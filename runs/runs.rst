@@ -337,6 +337,15 @@ Runs
      - 0
      - 0
      - 767,330 um2 of cells
+   * - C1 round 3 again, second clone of 5c48758 with 9cef18b's flow/eco.tcl, from C1's round 2 database (runs/register_fix.rst)
+     - 9cef18b (flow)
+     - round 3 with 2 buffers on the worst paths; sign-off's parasitics, slack, electrical and clocks passed; proof against release 1.1's RTL; hand-off views and their checks passed; layout picture
+     - +0.104
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 767,351 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)
@@ -358,6 +367,15 @@ Runs
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 or 5 cores
      - fb9d4da (A6's commit), a54d577 (the fault's needs entry and release 2.0's runs/signoff.csv)
      - the same steps: passed in 21 min each, beside A6 and the extra DRC run
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - cde6fb5 (register file fixes, model self-checks, handshake bench in CI), 835a6fb (variant check)
+     - the same steps and the new ones: passed in 17 min beside C1 and in 20 min beside C2
      - not timed
      - not timed
      - not timed
