@@ -149,3 +149,40 @@ C1's figures against A6's:
    * - Ping and result latency (bench)
      - 19,526 and 17,616 cycles
      - 19,526 and 17,616 cycles
+
+Buffering where sizing cannot close
+-----------------------------------
+
+The rounds repair setup by sizing, with no new or removed buffers and no pin swaps, because buffering built
+long chains in A3 and pin swaps were timed optimistically in A5b (runs/power.rst). C1's path has no larger
+size to offer, so 9cef18b adds one step to flow/eco.tcl: after the sizing pass, if the round's own timing still
+shows a negative worst setup slack, ``repair_timing`` runs once more with buffering, margin 0 and
+``-repair_tns 0``, which touches only the real violators. C1's rounds 1 and 2 ended their sizing at +0.102 and
++0.029 ns, so a clean run should repeat them and change round 3 alone.
+
+We tried it in a second clone of 5c48758 with 9cef18b's flow/eco.tcl, copying C1's round 2 database and
+running round 3 again at 8 threads. The buffering step added 2 buffers (reported +0.105 ns), and
+``signoff run --only parasitics,slack,electrical,clocks`` on the result passed: setup +0.104 ns at slow in func
+(``u_read_mux/op_cur[15]`` to a lane product register, the read mux to lane path that bound every earlier
+release), hold +0.050 ns at fast, clock slew 138.4 ps, 19 of 19 electrical items. Its final database has MD5
+e7168df8.
+
+On the same database:
+
+- ``make release-1-1-proof`` (runs/register_fix/proof_1_1.txt). Against release 1.1's RTL, 550 registers
+  differ in next state: the 512 bank output registers, as in release 2.0's first layout, the 36 bundle
+  registers of the port, which no longer load during the port reset, and stage 2 of both reset synchronisers.
+  Stages 1 and 2 of both lost their asynchronous reset (4 reset differences). The 71 handshake registers that
+  the synchronised resets now clear (``ack_level``, ``rdata_hold``, ``req_level``, ``reg_ack``,
+  ``reg_rdata`` and the four synchroniser stages) are left unmatched, since their reset differs. 14
+  registers have no partner: ``result_centre`` and the third stage of each reset synchroniser. In ``rtl``, 31
+  registers are undecided and rest on random runs (24 lane product bits, 4 in ``u_phase``, 3 in
+  ``u_resolver``). All of these follow from the fixes and from release 2.0's bank gating; no other register
+  differs.
+- ``make handoff`` and its four checks (runs/register_fix/handoff.txt): the stand-alone constraints give
+  sign-off's slack within 0.76 ps in func and shift at slow and fast, the Liberty models agree with the
+  block in 330 of 330 figures within 5 ps (largest 1.59 ps), and both refusals refuse.
+- The layout picture, runs/routed_c2.png once C2 has shown the same database.
+
+A full ``make signoff-checks`` in that clone is not a verdict: the clone had not built build/cases or the scan
+chain report, so design, bench, coverage, mutants, gatesim and the scan shift failed on missing files there.
