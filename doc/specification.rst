@@ -467,8 +467,8 @@ and leaves reset at an edge of its own clock, so none of these enables changes b
 registers have no reset and do not load during the port reset, because the core side enters its reset on its
 own clock and may still perform the access that was due. A write that meets the reset is then either performed
 once as requested or not performed at all, and never written from a cleared or half-cleared bundle. This is why
-``reg_rst_n``, like ``rst_n``, must be held low for at least four cycles of each clock with both clocks running. What
-each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
+``reg_rst_n``, like ``rst_n``, must be held low for at least four cycles of each clock with both clocks
+running. What each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
 
 Scan and clock gating
 =====================
