@@ -182,7 +182,17 @@ On the same database:
 - ``make handoff`` and its four checks (runs/register_fix/handoff.txt): the stand-alone constraints give
   sign-off's slack within 0.76 ps in func and shift at slow and fast, the Liberty models agree with the
   block in 330 of 330 figures within 5 ps (largest 1.59 ps), and both refusals refuse.
-- The layout picture, runs/routed_c2.png once C2 has shown the same database.
+- The layout picture, runs/routed_c1_round3_retry.png (``make layout-png`` of eco3/6_final).
 
 A full ``make signoff-checks`` in that clone is not a verdict: the clone had not built build/cases or the scan
 chain report, so design, bench, coverage, mutants, gatesim and the scan shift failed on missing files there.
+
+C2: clean run of 9cef18b, stopped
+---------------------------------
+
+C2 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 9cef18b, started at 15:57 UTC on
+cores 0 to 7. Its synthesis, placement, clock tree and routed databases have C1's MD5 (routed: 70df0890), and
+its first ECO round started from the same slack as C1's (-0.838, -0.023 ns). Routing took 90 minutes here
+against C1's 57, with the trial runs above beside it, so the run would have ended near 19:15, past this
+session's landing time. It was stopped in its first ECO round at the landing, with no verdict. Until a clean
+run of the landing commit passes, the fixes are not signed off.

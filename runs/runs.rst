@@ -346,6 +346,15 @@ Runs
      - 0
      - 0
      - 767,351 um2 of cells
+   * - C2, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 9cef18b (runs/register_fix.rst)
+     - 9cef18b
+     - routed database equal to C1's by MD5; stopped in ECO round 1 at the landing, no verdict
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 after routing
+     - not finished
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)

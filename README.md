@@ -29,8 +29,10 @@ The fixes are not yet signed off. C1, a clean `make signoff SIGNOFF_ARGS=--recor
 ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack`, with one endpoint of 15,084 at -0.000449
 ns (u_phase/x[22], behind two cells that have no larger size). 9cef18b lets an ECO round buffer the worst
 paths where sizing leaves a real violation. On C1's round 2 database, a third round with that change and
-sign-off's parasitics, slack, electrical and clocks checks passed: setup +0.104 ns, hold +0.050 ns. C2, the
-clean `make signoff` of 9cef18b, is the run that decides, and has no result yet (runs/register_fix.rst).
+sign-off's parasitics, slack, electrical and clocks checks passed: setup +0.104 ns, hold +0.050 ns
+(runs/routed_c1_round3_retry.png is that database). C2, the clean `make signoff` of 9cef18b that decides, was
+stopped at this landing in its first ECO round, after routing a database equal to C1's by MD5; it runs again
+next (runs/register_fix.rst). Issue 26 stays open until C2 and the release check pass.
 
 Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
@@ -159,9 +161,23 @@ What was run (runs/power.rst, runs/runs.rst):
     picture and `make handoff` with its checks. A full `make signoff-checks` there failed design, bench,
     coverage, mutants and gatesim for the clone's own want of build/cases and the scan chain report, which it
     had not built; C2 is the run that judges them.
+14. C2, the clean `make signoff` of 9cef18b: routed database equal to C1's by MD5, stopped in its first ECO
+    round at this landing, with no verdict.
 
 Open:
 
+- The register file fixes are not signed off. C1 failed slack at one endpoint by 0.45 ps; the ECO change made
+  for it (9cef18b) passed slack, electrical and clocks on C1's round 2 database, but C2, the clean run of
+  9cef18b, was stopped in its first ECO round at this landing. Next: C2 again, then `signoff run
+  signoff/cbt.toml --release` on its database, the picture and the hand-off views from it.
+- On that trial database the margins are thinner than A6's in two places, both met: clock slew 138.4 ps
+  against 150 ps at typical (one leaf driver already at `sg13g2_buf_16`), and A_ADDR hold +0.089 ns at fast
+  with 9 hold buffers next to the pins (+0.024 ns without them).
+- With the fixes, `reg_rst_n` must be held low for four cycles of each clock with both running, where one
+  `reg_clk` cycle was enough before, and an acknowledge can still come in the two `reg_clk` cycles before the
+  port enters reset (doc/integration.rst, *Rutland-CBT interface*, section Resets).
+- The handshake bench looks inside the design, which sign-off's bench may not, so it runs in tb/run.sh and CI
+  but is not one of sign-off's bench, gate-level or mutant runs.
 - Settled since: A7, a clean `make signoff` of the landing commit 4e1407c, ended `SIGNOFF PASS` with A6's final
   database (runs/power.rst).
 - The proof against release 1.1's RTL on A6's netlist (runs/power/a6_proof_1_1.txt) found exactly the 512
