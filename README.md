@@ -32,7 +32,7 @@ paths where sizing leaves a real violation. On C1's round 2 database, a third ro
 sign-off's parasitics, slack, electrical and clocks checks passed: setup +0.104 ns, hold +0.050 ns
 (runs/routed_c1_round3_retry.png is that database). C2, the clean `make signoff` of 9cef18b that decides, was
 stopped at this landing in its first ECO round, after routing a database equal to C1's by MD5; it runs again
-next (runs/register_fix.rst). Issue 26 stays open until C2 and the release check pass.
+next (runs/register_fix.rst). signoff/pending holds one row, `slack`, for C1's miss.
 
 Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
@@ -202,7 +202,7 @@ Open:
 Release 1.1 is release 1.0 with one functional ECO, which keeps STATUS busy across the two handoffs inside
 post-processing (see Release 1.1 below). Its database passed the release sign-off: S11, `signoff run --release`
 at 7386818, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`, with `frozen` and both planted
-faults passed. signoff/pending is empty.
+faults passed. signoff/pending was empty for it.
 
 That database comes from the clean run S10, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout with an
 empty build folder at 217846d. It rebuilt release 1.0's database (byte for byte as a separate rebuild from
