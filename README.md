@@ -61,7 +61,8 @@ Two faults in `cbt_regs` and one in the sign-off configuration went into one cha
 
 Each fault has a test that fails on the RTL before the fix (rtl/ of 4e1407c) and passes after: the bench case
 `result_centre`, and tb/handshake_reset_tb.sv, a second bench that watches the core side of the handshake
-inside the design and so is run by tb/run.sh and CI rather than by sign-off. The port_reset run also gained a
+inside the design and so is run by tb/run.sh and CI rather than by sign-off; the variant has
+tests/check_variant.sh in CI, which refuses a stale default. The port_reset run also gained a
 case with `clk` slowed below `reg_clk`, which catches a mutant that the earlier survivor list argued no
 compliant test could show (runs/mutants.rst). The block was placed and routed afresh for the fixes (C1); no
 ECO script or patch of release 2.0's first layout is left unused, since flow/eco.tcl runs in every round.
