@@ -383,8 +383,8 @@ Runs
      - none
      - not placed
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
-     - cde6fb5 (register file fixes, model self-checks, handshake bench in CI), 835a6fb (variant check)
-     - the same steps and the new ones: passed in 17 min beside C1 and in 20 min beside C2
+     - cde6fb5 (register file fixes, model self-checks, handshake bench in CI), 835a6fb (variant check), f62e678 (variant check reads the Makefile's FINAL; landing)
+     - the same steps and the new ones: passed in 17 min beside C1, in 20 min beside C2, and in 15 min on 8 idle cores
      - not timed
      - not timed
      - not timed
