@@ -150,7 +150,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - Scratch sign-off run of ``rtl`` and ``equiv`` against release 1.1's RTL on release 2.0's final netlist
        (``make release-1-1-proof``). On A2's routed database, on A5b's final one and on A6's (the clean run of
        fb9d4da, proved in A6s on the same database) only the 512 bank output registers differ, which the
-       specification's gate table explains.
+       specification's gate table explains. On C3's (the clean run of 691896b, with the register file fixes)
+       the registers of those fixes differ too, each listed with its reason in the README's target table.
    * - PR2
      - A gate judged at placement with sign-off's power check fails, because that check needs a routed and
        extracted database. A plain ``report_power`` clocks every gated register at the constraint's rate, so no
@@ -187,7 +188,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
        at slow and +0.342 ns at fast with no hold buffers, A_CLK slew 0.047 ns, but an advance of 1.45 to 1.54
        ns, which is listed as open. A6's final database (clean run of fb9d4da): advance 1.030 to 1.112 ns,
        A_CLK slew 0.048 ns, A_ADDR hold +0.499 ns at slow and +0.191 ns at fast with one hold buffer next to
-       the pins.
+       the pins. C3's (clean run of 691896b): advance 0.956 to 1.028 ns, A_CLK slew 0.049 ns, A_ADDR hold
+       +0.320 ns at slow and +0.089 ns at fast with 9 hold buffers next to the pins.
    * - PR5
      - A clean run of release 1.1's commit beside the new lock fails ``lock`` after four hours, because that
        commit's tb/ is release 1.0's bench. An extra-rule DRC run at 12 threads leaves ten cores idle, since the
@@ -199,7 +201,9 @@ interface*. The bench runs named below are runs of the top-level testbench.
        beside A5b alone, on its round 1 GDS, stopped before the front-end set, LU.c, LU.c1 and LU.d1 finished;
        then ``-j 5`` on A6's GDS beside A6, and for part of the time beside other runs too (A6s's proof,
        hand-off and release run, two CI runs): LU.d1 finished as well, and the front-end set, LU.c and LU.c1
-       were stopped after 148 minutes (runs/power.rst)
+       were stopped after 148 minutes (runs/power.rst). Then ``-j 6`` on the trial's GDS of the register file
+       fixes (equal to C3's but for header time stamps) beside C3 and its follow-up runs: the front-end set
+       finished with 0 markers after 128 minutes, and LU.c and LU.c1 had no result (runs/register_fix.rst)
 
    * - TR1
      - If the tree builder treats a new gate as one more leaf, the gate's registers lag the free leaves by the

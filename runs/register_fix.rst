@@ -182,7 +182,8 @@ On the same database:
 - ``make handoff`` and its four checks (runs/register_fix/handoff.txt): the stand-alone constraints give
   sign-off's slack within 0.76 ps in func and shift at slow and fast, the Liberty models agree with the
   block in 330 of 330 figures within 5 ps (largest 1.59 ps), and both refusals refuse.
-- The layout picture, runs/routed_c1_round3_retry.png (``make layout-png`` of eco3/6_final).
+- The layout picture (``make layout-png`` of eco3/6_final). C3's, drawn from its own database, equals it byte for
+  byte and is committed as runs/routed_c3.png.
 
 A full ``make signoff-checks`` in that clone is not a verdict: the clone had not built build/cases or the scan
 chain report, so design, bench, coverage, mutants, gatesim and the scan shift failed on missing files there.
@@ -196,3 +197,114 @@ its first ECO round started from the same slack as C1's (-0.838, -0.023 ns). Rou
 against C1's 57, with the trial runs above beside it, so the run would have ended near 19:15, past this
 session's landing time. It was stopped in its first ECO round at the landing, with no verdict. Until a clean
 run of the landing commit passes, the fixes are not signed off.
+
+C3: clean run of the landing commit, signed off
+-----------------------------------------------
+
+C3 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 691896b (9cef18b's flow with
+signoff/pending emptied) with an empty build folder, from 18:28 to 20:55 UTC on 2026-12-25 (147 minutes, pinned
+to cores 0 to 7, beside the DRC extra rule sets below on cores 8 to 13). Its routed database has C1's MD5
+(70df0890), its rounds 1 and 2 repeat C1's (the same repairs, starting from -0.838/-0.023 and -0.114/+0.046
+ns), and round 3 sized one cell and then, with setup still at -0.001 ns, buffered the worst path with 2
+buffers. Its final database has the trial's MD5 (e7168df8). Its GDS differs from the trial's only in the
+time stamps of the library and structure headers (compared record by record with a few lines of Python, not a
+committed check).
+
+It ended ``SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record``, and every project script
+passed on its database: scan shift through 8 chains, four-state, measure-targets and sram-hold. Excerpt:
+runs/register_fix/c3_signoff.txt. Its figures went to runs/signoff.csv in 4b0e28e.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A6 (release 2.0)
+     - C3
+   * - Setup at slow, func
+     - +0.105 ns
+     - +0.104 ns (``u_read_mux/op_cur[15]`` to a lane product register)
+   * - Setup at typical, fast; shift at slow
+     - +2.032, +2.998; +28.827 ns
+     - +1.949, +2.942; +27.958 ns
+   * - Hold at fast, typical, slow
+     - +0.037, +0.084, +0.152 ns
+     - +0.050, +0.093, +0.157 ns
+   * - Power on the workload (clock, sequential, combinational, macro, leakage)
+     - 33.107 mW (8.427, 8.978, 8.738, 6.963, 0.013)
+     - 33.161 mW (8.577, 8.920, 8.703, 6.962, 0.013)
+   * - Workload energy
+     - 28,839 nJ
+     - 28,889 nJ (72.0% of release 1.1's 40,128 nJ)
+   * - Clock slew at typical, port skew at slow
+     - 116.6 ps, 0.493 ns
+     - 138.4 ps, 0.357 ns
+   * - Worst capacitance at slow
+     - 290.6 fF of 300
+     - 274.5 fF of 300 (``u_read_mux/_1032_/Y``)
+   * - IR drop, worst rail
+     - 0.088% (1.05 mV)
+     - 0.155% (1.86 mV)
+   * - SRAM clock advance on the mean register leaf; A_CLK slew at slow
+     - 1.030 to 1.112 ns; 0.048 ns
+     - 0.956 to 1.028 ns; 0.049 ns
+   * - A_ADDR hold at slow, fast
+     - +0.499, +0.191 ns with 1 hold buffer
+     - +0.320, +0.089 ns with 9 hold buffers (+0.172, +0.024 without)
+   * - Coverage (lines, branches); mutants
+     - 97.7%, 95.7%; 26 of 30, 16 of 20
+     - 97.6%, 96.0% (95.6% by the design's own bench alone); 26 of 30, 17 of 20
+   * - Cells: synthesised, added in ``frozen``; cell area
+     - 44,859; 52,051; 766,433 um2
+     - 44,928; 52,150; 767,351 um2
+   * - Ping and result latency (RTL bench)
+     - 19,526 and 17,616 cycles
+     - 19,526 and 17,616 cycles
+
+On C3's database, in its clone:
+
+- ``make release-1-1-proof`` (runs/register_fix/c3_proof_1_1.txt) finds what the trial found: 550 registers
+  differ in next state (512 ``dout_q``, 36 port bundle bits, stage 2 of both reset synchronisers), 4 resets
+  differ (stages 1 and 2 of both synchronisers), 71 handshake registers are unmatched for their new reset, 14
+  registers have no partner (``result_centre`` and the two third stages), and in ``rtl`` 31 registers are
+  undecided (24 lane product bits, 4 in ``u_phase``, 3 in ``u_resolver``). Sign-off's own ``rtl`` against
+  head's RTL, in C3, proved all but 3 compare points, which passed 64 random runs of 20,000 cycles.
+- ``make -o eco handoff`` and its four checks (runs/register_fix/c3_handoff.txt): the stand-alone constraints
+  give C3's slack within 0.76 ps in func and shift at slow and fast, the Liberty models agree with the block in
+  330 of 330 figures within 5 ps (largest 1.59 ps), and both refusals refuse.
+
+C3r: the release check
+----------------------
+
+``signoff run signoff/cbt.toml --release`` (the README's release check, with its own ``--out`` and ``-j 4``) ran
+in C3's clone at 4b0e28e, which holds C3's runs/signoff.csv, on C3's database, from 21:15 to 21:40 UTC. It read
+eco3, the configuration's default, and ended ``SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels``,
+with ``record`` (20 of 20 figures against runs/signoff.csv) and both planted faults passed. Excerpt:
+runs/register_fix/c3_release.txt.
+
+The DRC deck's extra rule sets
+------------------------------
+
+``signoff run <scratch copy of signoff/cbt.toml with extra_rules = true> --only drc -j 6 -D variant=eco3`` ran
+in the trial's clone on the trial's GDS, from 18:32 on cores 8 to 13, beside C3 and then beside C3's release
+check, hand-off and proof runs. The trial's GDS equals C3's record for record, apart from the time stamps in the
+library and structure headers. Markers counted in each rule set's report database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule set
+     - Result
+   * - Main, front-end and wells sets (run again by the same command)
+     - 0 markers
+   * - LU.a
+     - 0 markers, 689 s
+   * - LU.d
+     - 0 markers, 658 s
+   * - LU.d1
+     - 0 markers, 595 s
+   * - Metal extra rules (88)
+     - 0 markers, 365 s
+   * - Front-end extra rules (179)
+     - 0 markers, 7,688 s (18:36 to 20:44); the first time this set finished on any release's GDS
+   * - LU.c, LU.c1
+     - still running at 21:45 UTC (one single-threaded KLayout job since 18:36); no result at this commit

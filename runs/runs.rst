@@ -355,6 +355,24 @@ Runs
      - none
      - 0 after routing
      - not finished
+   * - C3, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 691896b, the ECO change with signoff/pending emptied (runs/register_fix.rst)
+     - 691896b
+     - SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record; final database equal to the trial's by MD5; power 33.161 mW, 28,889 nJ; scripts pass; 147 min
+     - +0.104
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 767,351 um2 of cells
+   * - C3r, `signoff run signoff/cbt.toml --release` on C3's database (runs/register_fix.rst)
+     - 4b0e28e
+     - SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels; record passed against C3's runs/signoff.csv; 25 min at 4 threads
+     - +0.104
+     - 0
+     - +0.050
+     - none
+     - 0
+     - 767,351 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 808a326, 2d6a37e (empty pending, ECO chain step, records), 2be817e (pending rows back, chain step tidied)
      - the same steps as above, with tb/run.sh's status_poll change: passed in 26 min (machine loaded by A3), 29 and 25 min (machine idle)

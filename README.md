@@ -8,11 +8,11 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed_a6.png)
+![cbt layout](runs/routed_c3.png)
 
-The picture is release 2.0's database, A6's third ECO round (eco3/6_final, the clean run of fb9d4da), drawn by
-`make layout-png`. A5b's is runs/routed_a5b.png, A2's routed database runs/routed_a2.png and A3's first ECO
-round runs/routed_a3_eco1.png.
+The picture is head's database, C3's third ECO round (eco3/6_final, the clean run of 691896b), drawn by `make
+layout-png`. Release 2.0's first layout (A6) is runs/routed_a6.png, A5b's runs/routed_a5b.png, A2's routed
+database runs/routed_a2.png and A3's first ECO round runs/routed_a3_eco1.png.
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
 `integration.rst`). The RTL is in rtl/, the reference model and case generator in model/, the flow in flow/ and
@@ -25,21 +25,18 @@ the result registers, so it always belongs to the ping whose PEAK_b it is read w
 synchronised on assertion in both clock domains, so a port reset can no longer cut a configuration write
 between clock edges. Sign-off also reads the delivered ECO round by default now (`eco3`).
 
-The fixes are not yet signed off. C1, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 5c48758,
-ended `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: slack`, with one endpoint of 15,084 at -0.000449
-ns (u_phase/x[22], behind two cells that have no larger size). 9cef18b lets an ECO round buffer the worst
-paths where sizing leaves a real violation. On C1's round 2 database, a third round with that change and
-sign-off's parasitics, slack, electrical and clocks checks passed: setup +0.104 ns, hold +0.050 ns
-(runs/routed_c1_round3_retry.png is that database). C2, the clean `make signoff` of 9cef18b that decides, was
-stopped at this landing in its first ECO round, after routing a database equal to C1's by MD5; it runs again
-next (runs/register_fix.rst). signoff/pending holds one row, `slack`, for C1's miss.
+The fixes are signed off. C3, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 691896b, ended
+`SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 147 minutes, and every project
+script passed on its database (runs/register_fix/c3_signoff.txt). The release check, `signoff run
+signoff/cbt.toml --release` at 4b0e28e (which holds C3's runs/signoff.csv) on C3's database, ended
+`SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` (runs/register_fix/c3_release.txt).
+signoff/pending is empty. The figures in the target table's last column are C3's (runs/register_fix.rst).
 
 Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
 passed; not applicable: rebuilt, levels, record` in 135 minutes, with A6's final database (same MD5) and every
 project script passed (runs/power/a7_signoff.txt). It cut the workload's power from 46.07 to 33.11 mW by
-sign-off's own power check, and its energy from 40,128 to 28,839 nJ (71.9%). The release 2.0 figures below
-are A6's and A7's until C2 ends.
+sign-off's own power check, and its energy from 40,128 to 28,839 nJ (71.9%).
 
 Release 1.1 stays signed off: its clean rebuild at its own commit (R1) ended `SIGNOFF PASS`.
 
@@ -64,32 +61,34 @@ Each fault has a test that fails on the RTL before the fix (rtl/ of 4e1407c) and
 inside the design and so is run by tb/run.sh and CI rather than by sign-off; the variant has
 tests/check_variant.sh in CI, which refuses a stale default. The port_reset run also gained a
 case with `clk` slowed below `reg_clk`, which catches a mutant that the earlier survivor list argued no
-compliant test could show (runs/mutants.rst). The block was placed and routed afresh for the fixes (C1); no
+compliant test could show (runs/mutants.rst). The block was placed and routed afresh for the fixes (C3); no
 ECO script or patch of release 2.0's first layout is left unused, since flow/eco.tcl runs in every round.
 
 ## Release 2.0 targets
 
 Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte.
 Release 2.0's are from A6, the clean run of fb9d4da (runs/power.rst, runs/power/a6_signoff.txt), and from the
-project's scripts in the same run, unless a row says otherwise.
+project's scripts in the same run, unless a row says otherwise. Head's, with the register file fixes, are from
+C3, the clean run of 691896b, and from the project's scripts in the same run and clone
+(runs/register_fix.rst, runs/register_fix/c3_signoff.txt), unless a row says otherwise.
 
-| target | specification | release 1.1 (S10, R1) | release 2.0 (A6) |
-|---|---|---|---|
-| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW |
-| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) |
-| clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) |
-| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench). Ping: the span from the first word of the first searched window to the last ping's fourth word, divided by the pings searched, on the workload case; the steady-state period is 19,492. Latency: from the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth word, with `disp_ready` high (*Rutland-CBT interface*, Latency) |
-| function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) |
-| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs |
-| setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 |
-| hold at fast | 0 or better | +0.056 ns | +0.037 ns at fast, +0.084 typical, +0.152 slow, in func and shift |
-| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items); worst capacitance 290.6 fF of 300 at slow |
-| clock slew, port skew | 150 ps at typical; 0.5 ns | met | 116.6 ps; port skew 0.493 ns at slow |
-| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.030 to 1.112 ns on the mean register leaf, A_CLK slew 0.048 ns at slow |
-| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) |
-| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean |
-| coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 |
-| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`; A7, clean at 4e1407c: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` |
+| target | specification | release 1.1 (S10, R1) | release 2.0 (A6) | head, register file fixes (C3) |
+|---|---|---|---|---|
+| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW | 33.161 mW |
+| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) | 28,889 nJ (72.0%) |
+| clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) | 8.58 mW (sign-off's clock figure; clock tree cells and nets 8.48 mW by `make power-table-signoff`) |
+| ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench). Ping: the span from the first word of the first searched window to the last ping's fourth word, divided by the pings searched, on the workload case; the steady-state period is 19,492. Latency: from the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth word, with `disp_ready` high (*Rutland-CBT interface*, Latency) | 19,526 and 17,616 (RTL bench); the gate-level bench's latency and workload runs pass |
+| function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) | `equiv` and `rtl` passed against head's RTL, with 3 of 16,747 compare points of `rtl` resting on 64 random runs alone. Against release 1.1's RTL (`make release-1-1-proof` on C3's database): 550 registers differ in next state, the 512 bank output registers (as in release 2.0) and, from the fixes, the port's 36 bundle registers, which no longer load during the port reset, and stage 2 of both reset synchronisers; 4 resets differ (stages 1 and 2 of both synchronisers, now without reset); 71 handshake registers are unmatched, since the synchronised resets now clear them; 14 registers are new (`result_centre`, a third stage in each synchroniser); 31 are undecided in `rtl` and rest on random runs (runs/register_fix/c3_proof_1_1.txt) |
+| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs | 0 changes; 52,150 added, 0 removed, resized or moved |
+| setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 | +0.104 ns (read mux to a lane product register); typical +1.949, fast +2.942; shift +27.958 |
+| hold at fast | 0 or better | +0.056 ns | +0.037 ns at fast, +0.084 typical, +0.152 slow, in func and shift | +0.050 ns at fast, +0.093 typical, +0.157 slow, in func and shift |
+| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items); worst capacitance 290.6 fF of 300 at slow | met (19 of 19 items); worst capacitance 274.5 fF of 300 at slow |
+| clock slew, port skew | 150 ps at typical; 0.5 ns | met | 116.6 ps; port skew 0.493 ns at slow | 138.4 ps; port skew 0.357 ns at slow |
+| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.030 to 1.112 ns on the mean register leaf, A_CLK slew 0.048 ns at slow | 0.956 to 1.028 ns on the mean register leaf, A_CLK slew 0.049 ns at slow |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) | A_ADDR +0.320 ns slow, +0.089 ns fast, with 9 hold buffers next to the pins (+0.172 and +0.024 without) |
+| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean | 0.155% worst rail (1.86 mV); DRC (main rule sets) and LVS clean; extra rule sets on the trial's GDS (equal to C3's but for header time stamps): 0 markers in every set that finished; LU.c and LU.c1 without a result (see Open) |
+| coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 | 97.6% / 96.0% (95.6% by the design's own bench alone); 26 of 30, 17 of 20 |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`; A7, clean at 4e1407c: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` | C3, clean at 691896b: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`; release check at 4b0e28e on C3's database (C3r): `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` |
 
 ## Release 2.0
 
@@ -113,11 +112,12 @@ them. Release 2.0 changes three things (specification, sections Power, Scan and 
   violation do the worst paths get buffers (9cef18b, after C1).
 
 The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
-the outline, which are release 1.1's (doc/integration.rst). The views were written by `make handoff` on A6's
-final database (in A6s, whose database equals A6's): the stand-alone constraints gave A6's sign-off slack within
-1.56 ps in both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the
-Liberty models agreed with the block in 330 of 330 figures within 5 ps, largest 3.77 ps (`make
-handoff-model-check`, which also refused the slow model offered as the fast one; runs/power/a6_handoff.txt).
+the outline, which are release 1.1's (doc/integration.rst). Head's views were written by `make handoff` on
+C3's final database, in C3's clone: the stand-alone constraints gave C3's sign-off slack within 0.76 ps in
+both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models
+agreed with the block in 330 of 330 figures within 5 ps, largest 1.59 ps (`make handoff-model-check`, which
+also refused the slow model offered as the fast one; runs/register_fix/c3_handoff.txt). Release 2.0's first
+views, from A6's database, are in runs/power/a6_handoff.txt.
 
 The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
 final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
@@ -163,17 +163,25 @@ What was run (runs/power.rst, runs/runs.rst):
     coverage, mutants and gatesim for the clone's own want of build/cases and the scan chain report, which it
     had not built; C2 is the run that judges them.
 14. C2, the clean `make signoff` of 9cef18b: routed database equal to C1's by MD5, stopped in its first ECO
-    round at this landing, with no verdict.
+    round at that landing, with no verdict.
+15. C3, the clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 691896b (9cef18b's flow, signoff/pending
+    emptied): `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 147 minutes, final
+    database equal to the trial's (item 13) by MD5, every project script passed (runs/register_fix.rst).
+16. On C3's database, in its clone: the release check at 4b0e28e (C3r: `SIGNOFF PASS cbt: 32 passed; not
+    applicable: rebuilt, levels`), `make release-1-1-proof`, `make -o eco handoff` with its four checks, `make
+    power-table-signoff` and the layout picture.
+17. The DRC deck's extra rule sets on the trial's GDS (item 13), which differs from C3's only in the time
+    stamps of its headers, from 18:32, on cores 8 to 13 beside C3: the front-end set (179 rules), LU.a, LU.d,
+    LU.d1 and the 88 metal extra rules finished with 0 markers; LU.c and LU.c1 were still running at 21:45
+    UTC, after 3 h 9 min, and this commit was made while they ran.
 
 Open:
 
-- The register file fixes are not signed off. C1 failed slack at one endpoint by 0.45 ps; the ECO change made
-  for it (9cef18b) passed slack, electrical and clocks on C1's round 2 database, but C2, the clean run of
-  9cef18b, was stopped in its first ECO round at this landing. Next: C2 again, then `signoff run
-  signoff/cbt.toml --release` on its database, the picture and the hand-off views from it.
-- On that trial database the margins are thinner than A6's in two places, both met: clock slew 138.4 ps
-  against 150 ps at typical (one leaf driver already at `sg13g2_buf_16`), and A_ADDR hold +0.089 ns at fast
-  with 9 hold buffers next to the pins (+0.024 ns without them).
+- Settled since: the register file fixes are signed off (C3 and the release check on its database; see
+  Status).
+- On C3's database the margins are thinner than A6's in two places, both met: clock slew 138.4 ps against 150
+  ps at typical (one leaf driver already at `sg13g2_buf_16`), and A_ADDR hold +0.089 ns at fast with 9 hold
+  buffers next to the pins (+0.024 ns without them). Hold is +0.050 ns at fast.
 - With the fixes, `reg_rst_n` must be held low for four cycles of each clock with both running, where one
   `reg_clk` cycle was enough before, and an acknowledge can still come in the two `reg_clk` cycles before the
   port enters reset (doc/integration.rst, *Rutland-CBT interface*, section Resets).
@@ -181,16 +189,21 @@ Open:
   but is not one of sign-off's bench, gate-level or mutant runs.
 - Settled since: A7, a clean `make signoff` of the landing commit 4e1407c, ended `SIGNOFF PASS` with A6's final
   database (runs/power.rst).
-- The proof against release 1.1's RTL on A6's netlist (runs/power/a6_proof_1_1.txt) found exactly the 512
-  bank output registers (`dout_q`) with a different next state, as designed: release 1.1 loaded them in every
-  cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the cycle
-  after a load. In `rtl` 30 registers are undecided (24 lane product bits, 3 in u_phase, 3 in u_resolver) and
+- The proof against release 1.1's RTL on C3's netlist (runs/register_fix/c3_proof_1_1.txt) finds the 512
+  bank output registers (`dout_q`) with a different next state, as in release 2.0: release 1.1 loaded them in
+  every cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the
+  cycle after a load. The other differences come from the register file fixes (see the target table's
+  function row). In `rtl` 31 registers are undecided (24 lane product bits, 4 in u_phase, 3 in u_resolver) and
   rest on random runs, as in release 1.1.
-- The DRC deck's extra rule sets are incomplete on A6's GDS: the front-end set (179 rules), LU.c and LU.c1 were
-  stopped without a result after 148 minutes (runs/power.rst). That run shared the machine with more than one
-  other run for part of its time, against the plan's one.
-- Thin margins at sign-off, all met: hold +0.037 ns at fast, port skew 0.493 ns against 0.5 ns at slow, and
-  290.6 fF against 300 fF on a lane result register at slow.
+- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any release's GDS. On the
+  trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0 markers, the
+  front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one single-threaded KLayout
+  job, were still running at 21:45 UTC, after 3 h 9 min, and this commit was made while they ran
+  (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result after 148
+  minutes (runs/power.rst).
+- Thin margins at release 2.0's first sign-off (A6), all met: hold +0.037 ns at fast, port skew 0.493 ns
+  against 0.5 ns at slow, and 290.6 fF against 300 fF on a lane result register at slow. In C3 they are +0.050
+  ns, 0.357 ns and 274.5 fF.
 - A mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1, argued equivalent in
   runs/mutants.rst and not proved.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
@@ -358,20 +371,19 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 ## Building
 
 `make eco` runs the flow (setup, synthesis, floorplan, placement, clock tree, routing, GDS and the three scripted
-ECO rounds on the routed database). `make signoff` adds the full
-sign-off run and the project's own checks (scan shift, four-state simulation, target measurements and the SRAM
-hold report); at 4e1407c it took 2 h 15 min on 8 threads on this machine (A7), and at 5c48758 2 h 46 min on
-seven cores beside another run (C1). `make handoff` writes the hand-off views to build/handoff. Each rebuilds
-the ECO rounds first. The release check is `signoff run signoff/cbt.toml --release` on a finished build; it
-reads eco3, the delivered round, unless `-D variant=` says otherwise.
-On an existing build, `make signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and
-`FINAL_RESULTS` judge the routed database before the ECO rounds). `make release-1-1-proof` proves the final
-netlist against release 1.1's RTL with sign-off's `rtl` and `equiv` in signoff/cbt_1_1_proof.toml, and `make
-power-estimate POWER_DB=...` estimates a stage's power from a netlist simulation of the workload (calibrated on
-release 1.1, printed as an ESTIMATE). Other targets: `cases`, `check-floorplan`, `scan-shift`,
-`check-four-state`, `measure-targets`, `sram-hold`, `power-sources`, `power-table-signoff`, `report-place-timing`
-(`PLACE_TIMING_STAGE=4_cts` adds the gate branches), `worst-paths`, `handoff-check`, `handoff-model-check` and
-`layout-png` (PNG_MARK rings cells), each with a `-refuses` target that shows it failing on a bad input where one
-exists. scripts/frame_def.tcl wrote signoff/cbt_1_1_frame.def from release 1.1's final database and is not part
-of the build. The sign-off run needs about 30 minutes, mostly DRC and LVS;
-`patience = 4` in signoff/cbt.toml gives its tools room on this strip.
+ECO rounds on the routed database). `make signoff` adds the full sign-off run and the project's own checks (scan
+shift, four-state simulation, target measurements and the SRAM hold report); at 4e1407c it took 2 h 15 min on 8
+threads on this machine (A7), at 5c48758 2 h 46 min on seven cores beside another run (C1), and at 691896b 2 h 27
+min on 8 threads beside a six-core DRC run (C3). `make handoff` writes the hand-off views to build/handoff. Each
+rebuilds the ECO rounds first. The release check is `signoff run signoff/cbt.toml --release` on a finished build;
+it reads eco3, the delivered round, unless `-D variant=` says otherwise. On an existing build, `make
+signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and `FINAL_RESULTS` judge the routed
+database before the ECO rounds). `make release-1-1-proof` proves the final netlist against release 1.1's RTL with
+sign-off's `rtl` and `equiv` in signoff/cbt_1_1_proof.toml, and `make power-estimate POWER_DB=...` estimates a
+stage's power from a netlist simulation of the workload (calibrated on release 1.1, printed as an ESTIMATE).
+Other targets: `cases`, `check-floorplan`, `scan-shift`, `check-four-state`, `measure-targets`, `sram-hold`,
+`power-sources`, `power-table-signoff`, `report-place-timing` (`PLACE_TIMING_STAGE=4_cts` adds the gate
+branches), `worst-paths`, `handoff-check`, `handoff-model-check` and `layout-png` (PNG_MARK rings cells), each
+with a `-refuses` target that shows it failing on a bad input where one exists. scripts/frame_def.tcl wrote
+signoff/cbt_1_1_frame.def from release 1.1's final database and is not part of the build. The sign-off run needs
+about 30 minutes, mostly DRC and LVS; `patience = 4` in signoff/cbt.toml gives its tools room on this strip.
