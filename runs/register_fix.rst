@@ -195,8 +195,8 @@ C2 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 9ce
 cores 0 to 7. Its synthesis, placement, clock tree and routed databases have C1's MD5 (routed: 70df0890), and
 its first ECO round started from the same slack as C1's (-0.838, -0.023 ns). Routing took 90 minutes here
 against C1's 57, with the trial runs above beside it, so the run would have ended near 19:15, past this
-session's landing time. It was stopped in its first ECO round at the landing, with no verdict. Until a clean
-run of the landing commit passes, the fixes are not signed off.
+session's landing time. It was stopped in its first ECO round at the landing, with no verdict, so the fixes
+were not signed off at that landing.
 
 C3: clean run of the landing commit, signed off
 -----------------------------------------------
@@ -305,6 +305,6 @@ library and structure headers. Markers counted in each rule set's report databas
    * - Metal extra rules (88)
      - 0 markers, 365 s
    * - Front-end extra rules (179)
-     - 0 markers, 7,688 s (18:36 to 20:44); the first time this set finished on any release's GDS
+     - 0 markers, 7,688 s (18:36 to 20:44); the first time this set finished on any of the project's GDS files
    * - LU.c, LU.c1
      - still running at 21:45 UTC (one single-threaded KLayout job since 18:36); no result at this commit

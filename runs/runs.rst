@@ -410,6 +410,16 @@ Runs
      - none
      - not placed
 
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
+     - 380104f (C3's records; design, flow and configuration as at 691896b)
+     - the same steps: passed in 13 min, beside the DRC extra rule sets on six other cores
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed
 on stale pending rows (signoff asks that a row under which nothing fails be removed); b1e102f removed them.

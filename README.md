@@ -31,6 +31,8 @@ script passed on its database (runs/register_fix/c3_signoff.txt). The release ch
 signoff/cbt.toml --release` at 4b0e28e (which holds C3's runs/signoff.csv) on C3's database, ended
 `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` (runs/register_fix/c3_release.txt).
 signoff/pending is empty. The figures in the target table's last column are C3's (runs/register_fix.rst).
+Commits after 691896b change only the README, doc/ and runs/ (`git diff --stat 691896b`), so the design,
+flow, benches and configuration that C3 judged are head's.
 
 Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
@@ -195,7 +197,7 @@ Open:
   cycle after a load. The other differences come from the register file fixes (see the target table's
   function row). In `rtl` 31 registers are undecided (24 lane product bits, 4 in u_phase, 3 in u_resolver) and
   rest on random runs, as in release 1.1.
-- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any release's GDS. On the
+- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any of the project's GDS files. On the
   trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0 markers, the
   front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one single-threaded KLayout
   job, were still running at 21:45 UTC, after 3 h 9 min, and this commit was made while they ran
