@@ -307,4 +307,4 @@ library and structure headers. Markers counted in each rule set's report databas
    * - Front-end extra rules (179)
      - 0 markers, 7,688 s (18:36 to 20:44); the first time this set finished on any of the project's GDS files
    * - LU.c, LU.c1
-     - still running at 21:45 UTC (one single-threaded KLayout job since 18:36); no result at this commit
+     - no result; one single-threaded KLayout job in flat mode, from 18:36 until it was stopped at 23:10 UTC (4 h 34 min) for the landing

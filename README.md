@@ -174,8 +174,8 @@ What was run (runs/power.rst, runs/runs.rst):
     power-table-signoff` and the layout picture.
 17. The DRC deck's extra rule sets on the trial's GDS (item 13), which differs from C3's only in the time
     stamps of its headers, from 18:32, on cores 8 to 13 beside C3: the front-end set (179 rules), LU.a, LU.d,
-    LU.d1 and the 88 metal extra rules finished with 0 markers; LU.c and LU.c1 were still running at 21:45
-    UTC, after 3 h 9 min, and this commit was made while they ran.
+    LU.d1 and the 88 metal extra rules finished with 0 markers; LU.c and LU.c1 had no result when they
+    were stopped at 23:10 UTC, after 4 h 34 min, for this landing.
 
 Open:
 
@@ -197,12 +197,12 @@ Open:
   cycle after a load. The other differences come from the register file fixes (see the target table's
   function row). In `rtl` 31 registers are undecided (24 lane product bits, 4 in u_phase, 3 in u_resolver) and
   rest on random runs, as in release 1.1.
-- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any of the project's GDS files. On the
-  trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0 markers, the
-  front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one single-threaded KLayout
-  job, were still running at 21:45 UTC, after 3 h 9 min, and this commit was made while they ran
-  (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result after 148
-  minutes (runs/power.rst).
+- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any of the project's GDS files.
+  On the trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0
+  markers, the front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one
+  single-threaded KLayout job in sign-off's flat mode, were stopped without a result after 4 h 34 min for this
+  landing (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result
+  after 148 minutes (runs/power.rst).
 - Thin margins at release 2.0's first sign-off (A6), all met: hold +0.037 ns at fast, port skew 0.493 ns
   against 0.5 ns at slow, and 290.6 fF against 300 fF on a lane result register at slow. In C3 they are +0.050
   ns, 0.357 ns and 274.5 fF.
