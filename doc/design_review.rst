@@ -203,7 +203,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
        hand-off and release run, two CI runs): LU.d1 finished as well, and the front-end set, LU.c and LU.c1
        were stopped after 148 minutes (runs/power.rst). Then ``-j 6`` on the trial's GDS of the register file
        fixes (equal to C3's but for header time stamps) beside C3 and its follow-up runs: the front-end set
-       finished with 0 markers after 128 minutes, and LU.c and LU.c1 were stopped without a result after 4 h 34 min (runs/register_fix.rst)
+       finished with 0 markers after 128 minutes, and LU.c and LU.c1 were stopped without a result after 4 h
+       34 min (runs/register_fix.rst)
 
    * - TR1
      - If the tree builder treats a new gate as one more leaf, the gate's registers lag the free leaves by the

@@ -409,7 +409,6 @@ Runs
      - none
      - none
      - not placed
-
    * - CI, `.ci/run` on a clean clone with an empty HOME, 4 cores
      - 380104f (C3's records; design, flow and configuration as at 691896b)
      - the same steps: passed in 13 min, beside the DRC extra rule sets on six other cores

@@ -179,11 +179,10 @@ What was run (runs/power.rst, runs/runs.rst):
 
 Open:
 
-- Settled since: the register file fixes are signed off (C3 and the release check on its database; see
-  Status).
-- On C3's database the margins are thinner than A6's in two places, both met: clock slew 138.4 ps against 150
-  ps at typical (one leaf driver already at `sg13g2_buf_16`), and A_ADDR hold +0.089 ns at fast with 9 hold
-  buffers next to the pins (+0.024 ns without them). Hold is +0.050 ns at fast.
+- Thin margins on C3's database, all met: clock slew 138.4 ps against 150 ps at typical (one leaf driver
+  already at `sg13g2_buf_16`), A_ADDR hold +0.089 ns at fast with 9 hold buffers next to the pins (+0.024 ns
+  without them), and hold +0.050 ns at fast. A6's thin margins (hold +0.037 ns at fast, port skew 0.493 ns
+  against 0.5 ns at slow, 290.6 fF against 300 fF at slow) are +0.050 ns, 0.357 ns and 274.5 fF in C3.
 - With the fixes, `reg_rst_n` must be held low for four cycles of each clock with both running, where one
   `reg_clk` cycle was enough before, and an acknowledge can still come in the two `reg_clk` cycles before the
   port enters reset (doc/integration.rst, *Rutland-CBT interface*, section Resets).
@@ -203,9 +202,6 @@ Open:
   single-threaded KLayout job in sign-off's flat mode, were stopped without a result after 4 h 34 min for this
   landing (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result
   after 148 minutes (runs/power.rst).
-- Thin margins at release 2.0's first sign-off (A6), all met: hold +0.037 ns at fast, port skew 0.493 ns
-  against 0.5 ns at slow, and 290.6 fF against 300 fF on a lane result register at slow. In C3 they are +0.050
-  ns, 0.357 ns and 274.5 fF.
 - A mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1, argued equivalent in
   runs/mutants.rst and not proved.
 - The design review asked for the SRAM clock advance to be judged on the leaves that launch the SRAM inputs
