@@ -115,13 +115,17 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - Bench run stalls
    * - DR14
      - ``reg_rst_n`` asserts while a write crosses to the core. A port whose request registers are reset can
-       present a cleared or half-cleared request, which writes a register that was never addressed.
+       present a cleared or half-cleared request, which writes a register that was never addressed. During a
+       read, a core side that enters reset first can clear the read data that the port still takes.
      - medium
      - The port's request registers have no reset and do not load during the port reset. ``reg_rst_n`` is
        synchronised on assertion as well as release in each clock domain, so the core's write strobe, the clock
        gate enables and the bundle load change only at their own clock's edges. The written register ends at
        the old or the new value, the write fires at most once, and a repeated identical write is harmless.
-     - Bench run port_reset; the handshake bench (reset inside a write, strobes only at ``clk`` edges)
+       The read-data hold register has no reset either, so a read that the port still acknowledges after the
+       core side has entered reset carries the value read.
+     - Bench run port_reset (including ``reg_rst_n`` just after a read is taken); the handshake bench (reset
+       inside a write, strobes only at ``clk`` edges)
    * - DR15
      - ``rst_n`` asserts in the cycle in which a read is performed, so the read data mixes old and reset bits.
      - medium

@@ -587,8 +587,9 @@ Other collisions
      - ``port_reset``, handshake bench
    * - ``reg_rst_n`` asserted during a read
      - The read is acknowledged only if the acknowledge comes before the port enters reset, and no acknowledge
-       of it appears after the reset. A repeated read returns the current value.
-     - ``collisions``
+       of it appears after the reset. An acknowledge that comes carries the value read. A repeated read returns
+       the current value.
+     - ``port_reset``, ``collisions``
    * - ``rst_n`` asserted during a read
      - The read returns the value from before the reset or the reset value, depending on whether the access was
        performed before the core reset or waited until after it.

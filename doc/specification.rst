@@ -444,7 +444,7 @@ Resets
      - ``clk``
      - ``reg_rst_n``
      - Three stages without reset. Assertion and release are both synchronous, at the third ``clk`` edge
-     - The request synchroniser, acknowledge level and read-data hold register in ``cbt_regs``
+     - The request synchroniser and acknowledge level in ``cbt_regs``
    * - ``u_port_reset``
      - ``reg_clk``
      - ``reg_rst_n``
@@ -468,7 +468,13 @@ registers have no reset and do not load during the port reset, because the core 
 own clock and may still perform the access that was due. A write that meets the reset is then either performed
 once as requested or not performed at all, and never written from a cleared or half-cleared bundle. This is why
 ``reg_rst_n``, like ``rst_n``, must be held low for at least four cycles of each clock with both clocks
-running. What each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
+running.
+
+The read-data hold register (``rdata_hold``) has no reset either. The core side can enter reset up to three
+``reg_clk`` cycles before the port, and the port may by then have sampled the acknowledge level of a read that
+the core side performed. It then acknowledges the read at its next edges and loads ``reg_rdata`` from the hold
+register, which must still carry the value read. Only an access loads the hold register, and the port takes it
+only after that access's acknowledge, so its value before the first access is never seen. What each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
 
 Scan and clock gating
 =====================

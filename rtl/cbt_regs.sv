@@ -149,10 +149,10 @@ module cbt_regs #(
     .gclk    (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      rdata_hold <= 32'd0;
-    end else if (access) begin
+  // No reset here. The core side of the handshake enters reset up to three reg_clk cycles before the port,
+  // which can still take this value with an acknowledge it has already sampled.
+  always_ff @(posedge hold_clk) begin
+    if (access) begin
       rdata_hold <= bundle_we ? 32'd0 : read_value;
     end
   end

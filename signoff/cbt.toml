@@ -90,7 +90,7 @@ reason = "the request bundle is held from before the request level rises until t
 scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 to = ["u_reg_port.reg_rdata"]
-reason = "the read data is held from before the acknowledge level changes until the next request, and the port loads it only on the synchronised acknowledge"
+reason = "the read data has no reset and loads only on an access, so it is held from before the acknowledge level rises until the next access, also through a reset of the core side that comes before the port's, and the port loads it only on the synchronised acknowledge"
 
 # Resets
 [[crossing]]

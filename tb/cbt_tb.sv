@@ -169,6 +169,9 @@ module cbt_tb;
   logic [31:0] track_delta = '0;
   logic [31:0] last_used = '0;
   int port_reset_edges = 0;
+  bit take_watch = 1'b0;
+  logic [31:0] take_pattern = '0;
+  int take_acks = 0;
   logic [31:0] next_centre = 32'd1000;
   bit centre_pending = 1'b0;
   logic [31:0] pending_centre = '0;
@@ -413,6 +416,16 @@ module cbt_tb;
     end
   end
 
+  // Acknowledges during port_reset_after_take
+  always @(negedge reg_clk) begin
+    if (take_watch && reg_ack) begin
+      take_acks++;
+      if (reg_rdata !== take_pattern)
+        fail($sformatf("GAIN read cut by reg_rst_n acknowledged with %08h, expected %08h", reg_rdata,
+                       take_pattern));
+    end
+  end
+
   // Register master
   // Start an access at a falling reg_clk edge (or as reg_rst_n rises), so the request is seen on the next
   // rising edge. The request is held through the rising edge that ends the reg_ack cycle, as a master
@@ -631,6 +644,49 @@ module cbt_tb;
     $display("reg_rst_n during a WINDOW_START write: %0d offsets performed it, %0d dropped it", written, dropped);
     if (written == 0 || dropped == 0)
       fail("the port reset sweep does not straddle the register access");
+  endtask
+
+  // reg_rst_n falls in quarter clk steps from just after the first reg_clk edge after the port takes a GAIN
+  // read, over two reg_clk cycles. The core side enters its reset first, and the port can still acknowledge
+  // the read at the edge before its own reset, so every reg_ack up to the release must carry the value.
+  task automatic port_reset_after_take();
+    real hold_ns = 4.0 * (2.0 * REG_HALF_PS / 1000.0 > period_ns ? 2.0 * REG_HALF_PS / 1000.0 : period_ns);
+    int steps = int'(2.0 * 2.0 * REG_HALF_PS / 1000.0 / (period_ns / 4.0));
+    logic [31:0] pattern;
+    logic [31:0] value;
+    int acknowledged = 0;
+    for (int step = 0; step < steps; step++) begin
+      pattern = 32'h000A_B000 | step;
+      write_register(GAIN, pattern);
+      repeat (4) @(posedge clk);
+      repeat (3) @(negedge reg_clk);
+
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = GAIN;
+      reg_wdata = '0;
+      access_open = 1'b1;
+      take_watch = 1'b1;
+      take_pattern = pattern;
+      take_acks = 0;
+      repeat (2) @(posedge reg_clk);
+      #(1.0 + step * period_ns / 4.0);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      access_open = 1'b0;
+      #(hold_ns);
+      reg_rst_n = 1'b1;
+      repeat (4) @(negedge reg_clk);
+      take_watch = 1'b0;
+      acknowledged += take_acks;
+
+      read_register(GAIN, value);
+      if (value !== pattern)
+        fail($sformatf("GAIN is %08h after reg_rst_n at step %0d of a read, expected %08h", value, step, pattern));
+    end
+    $display("reg_rst_n after the port took a GAIN read: %0d of %0d steps acknowledged it", acknowledged, steps);
+    if (acknowledged == 0)
+      fail("no step of the late port reset sweep was acknowledged");
   endtask
 
   // reg_rst_n falls just after the port takes a WINDOW_START write, with clk slowed to 100 ns so that the core
@@ -1405,6 +1461,7 @@ module cbt_tb;
     if (test_name == "port_reset") begin
       port_reset_sweep();
       port_reset_slow_clk();
+      port_reset_after_take();
     end
     if (test_name == "collisions")
       collision_sweeps();
