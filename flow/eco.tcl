@@ -214,6 +214,92 @@ proc repair_clock_slew {limit} {
 set clock_drivers [repair_clock_slew 0.135]
 puts "eco: $clock_drivers clock drivers resized"
 
+# Port skew
+# Sign-off holds every clk register on a port path, which is nearly every clk register, to 0.5 ns of their
+# mean clock arrival at each corner. In C4 one level-4 tree buffer drove four leaves, the farthest 1,300 um
+# away, and the bank 0_3 request registers behind it arrived 0.543 ns after the mean at slow. For each
+# register more than 0.4 ns after the mean, the first tree buffer above its leaf driver that can still grow
+# goes up one size, and the arrivals are read again. The arrivals here carry the SDC's 5% late derate, so
+# 0.4 ns becomes 0.42 ns. Hold repair later in the round covers registers that now launch earlier.
+proc clock_parent {cell} {
+  set input [get_pins -quiet [get_full_name $cell]/A]
+  if {[llength $input] != 1} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+proc repair_port_skew {limit} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match sg13g2_* [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+      lappend pins $pin
+    }
+  }
+  set resized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    set grow {}
+    set late 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      set skew [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {$skew > $worst} {
+        set worst $skew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$skew <= $limit} {
+        continue
+      }
+      incr late
+      set leaf [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $leaf] != 1} {
+        error "eco: clock pin [get_full_name $pin] has [llength $leaf] drivers"
+      }
+      # Only buffers driven by another tree buffer grow. Behind a clock gate, a larger input slowed the gate's
+      # own output more than the buffer gained (the read-data hold register's subtree in the C4 trial).
+      set cell [clock_parent [get_cells -of_objects $leaf]]
+      while {$cell ne ""} {
+        set size [lsearch $sizes [get_name [get_lib_cells -of_objects $cell]]]
+        set parent [clock_parent $cell]
+        if {$size < 0 || $parent eq ""} {
+          break
+        }
+        if {$size < [llength $sizes] - 1 \
+            && [lsearch $sizes [get_name [get_lib_cells -of_objects $parent]]] >= 0} {
+          dict set grow [get_full_name $cell] [lindex $sizes [expr {$size + 1}]]
+          break
+        }
+        set cell $parent
+      }
+    }
+    puts [format "eco: port skew pass %d, mean %.3f ns at slow, worst %+.3f ns at %s, %d registers over %+.3f ns" \
+      $pass $mean $worst $worst_pin $late $limit]
+    dict for {name larger} $grow {
+      set cell [get_cells $name]
+      puts "eco: clock buffer $name [get_name [get_lib_cells -of_objects $cell]] -> $larger for port skew"
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+    }
+    incr resized [dict size $grow]
+    if {[dict size $grow] == 0} {
+      break
+    }
+  }
+  return $resized
+}
+set skew_drivers [repair_port_skew 0.42]
+puts "eco: $skew_drivers clock buffers resized for port skew"
+incr clock_drivers $skew_drivers
+
 # A cell swapped outside the resizer leaves the parasitics estimate out of step with the netlist, and
 # repair_design then stops with EST-0104 (A5's first round). So after any swap the estimate and the
 # extraction are read again.
