@@ -901,6 +901,13 @@ the driver; on A2 one such clock pin had 190 ps of slew at typical against the 1
 register on a clock net that also drives a clock buffer or gate, and more than 100 um from the net's driver, is
 moved onto a new ``sg13g2_buf_4`` beside it (flow/clock_trunk_sinks.tcl).
 
+The builder can also hang a leaf far from the buffer above it. In run C4 one ``sg13g2_buf_8`` drove four leaves,
+the farthest 1,300 um away, and the bank 0_3 request registers behind that leaf arrived 0.543 ns after the mean
+register arrival at slow, where sign-off allows 0.5 ns for registers on port paths. Each ECO round therefore
+finds every ``clk`` register more than 0.4 ns after the mean at slow and grows the first tree buffer above its
+leaf driver by one size, up to ``sg13g2_buf_16``, in up to three passes (flow/eco.tcl). A buffer driven by a
+clock gate is left alone, because its larger input slows the gate by more than the buffer gains.
+
 SRAM clock tap
 ==============
 

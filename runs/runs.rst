@@ -418,6 +418,33 @@ Runs
      - none
      - none
      - not placed
+   * - bench, coverage, mutants (`signoff run --only bench,coverage,mutants -j 4`) on the port read fix (runs/port_read_fix.rst)
+     - work tree of 35f2587
+     - RTL simulation only: 16 of 16 bench items, coverage 97.6% / 95.6% by the design's own bench, mutants 86.7% and 85.0% with C3's seven survivors; 5 min
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
+   * - C4, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of the port read fix (runs/port_read_fix.rst)
+     - 35f2587
+     - SIGNOFF FAIL cbt (not signed off): 29 passed; failed: clocks (port skew 0.543 ns at slow against 0.5); lock not applicable (no lock folder beside the clone); power 33.116 mW, 28,850 nJ; scripts pass; 132 min
+     - +0.050
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 765,768 um2 of cells
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 7 cores
+     - 35f2587 (port read fix)
+     - the same steps: passed in 13 min, beside C4
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

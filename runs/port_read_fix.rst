@@ -1,0 +1,89 @@
+Read acknowledged with 0 across a port reset
+============================================
+
+Since the register file fixes, ``reg_rst_n`` is synchronised on assertion once in each clock domain, so the core
+side of the handshake enters reset at the third ``clk`` edge after the fall and the port at the third
+``reg_clk`` edge. At 8.70 and 40 ns the core side can be in reset up to three ``reg_clk`` cycles before the
+port. A read whose acknowledge level the port had already sampled was then finished from ``rdata_hold`` after
+``u_handshake_reset`` had cleared it, and the port raised ``reg_ack`` with ``reg_rdata`` at 0. The interface
+says that an acknowledged read carries the register's value (*Rutland-CBT interface*, sections Register port
+and Collisions).
+
+Cause and fix
+-------------
+
+``rdata_hold`` in ``cbt_regs`` had an asynchronous clear from ``handshake_rst_n``, and the port loads
+``reg_rdata`` from it when its synchronised acknowledge arrives. The crossing relied on the value being held
+from the access until the next request, which the core side's own reset broke.
+
+We removed the reset. Only an access loads ``rdata_hold``, and the port takes it only after that access's
+acknowledge level, so its value before the first access is never seen. The other core-side state that the port
+samples is ``ack_level``. Clearing it early only decides whether the port sees the acknowledge, which the
+interface allows either way, and the value that goes with it no longer changes. The request bundle already had
+no reset. The specification's Resets table, the Collisions row of the interface, DR14 and the crossing's reason
+in signoff/cbt.toml now say so.
+
+Test
+----
+
+The port_reset run gained ``port_reset_after_take``. It writes a distinct GAIN value, presents a read of GAIN
+once the handshake is idle, and drops ``reg_rst_n`` 1 ns after the first ``reg_clk`` edge past the one that
+takes the request, then in quarter ``clk`` steps over two ``reg_clk`` cycles (37 steps at 8.70 ns). The reset is
+held for four cycles of the slower clock. Every ``reg_ack`` until the release must carry the value, and GAIN
+must still hold it afterwards. On the RTL before the fix (rtl/ of ce4bb99) it fails at the first step:
+
+.. code-block:: text
+
+   cycle 47573, command 20: GAIN read cut by reg_rst_n acknowledged with 00000000, expected 000ab000
+   BENCH FAIL
+
+With the fix, all 37 steps are acknowledged with the value. Built by hand with ``CBT_LANES`` at 4 and at 12, the
+port_reset run fails the same way on the old RTL and passes with the fix. The collisions run already swept ``reg_rst_n``
+across a GAIN read, but its master stops listening when ``reg_rst_n`` falls, and the port checker looks for an
+unknown value on an acknowledge, not for a wrong one, so the acknowledged 0 went unseen there.
+
+tb/run.sh passed all 13 runs on the fixed RTL, and ``make check-four-state`` passed with the hold register
+unreset.
+
+C4: clean run of the fix, failed on port skew
+----------------------------------------------
+
+C4 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 35f2587 with an empty build
+folder, from 00:26 to 02:38 UTC on 2026-12-26 (132 minutes, pinned to cores 0 to 7). The hold register now
+synthesises to a flop without reset, and synthesis gave 44,875 cells against C3's 44,928, so placement, the
+tree and routing are new. Routing ended with 0 violations. The ECO rounds started from -1.256/-0.073 ns (setup,
+hold) and ended round 3 at +0.045/+0.041 ns by their own timing.
+
+It ended ``SIGNOFF FAIL cbt (not signed off): 29 passed; failed: clocks; not applicable: lock, rebuilt, levels,
+record``. ``lock`` was not applicable because the clone's parent had no lock folder (a slip in setting up the
+clone, not a design matter). Every other check passed, with setup +0.050 ns at slow, hold +0.041 ns at fast,
+33.116 mW and 28,850 nJ on the workload, and every project script passed. The one failure:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 244 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.54333 ns (at most 0.5), u_bank_0_3/men_q$_DFF_PN0_/CLK at 2.956, mean 2.412; 14 of 4726 port registers over
+
+The bank 0_3 request registers hang on one leaf (``clkbuf_leaf_45_clk_regs``) 1,300 um east of its level-4
+buffer ``clkbuf_4_7_0_clk_regs``, an ``sg13g2_buf_8`` that drove four leaves on 0.395 pF. The leaf stage took
+0.52 ns at slow. In C3 the same registers sat 0.357 ns after the mean, the worst then too. The next latest in
+C4 were bank 0_2's request registers on the same buffer (+0.450 ns), ``rdata_hold`` behind ``u_hold_gate``
+(+0.418 ns) and bank 1_3's request registers (+0.401 ns).
+
+Port skew pass in the ECO rounds
+--------------------------------
+
+flow/eco.tcl (1ef7c20) now has a port skew pass after the clock slew pass. It reads every ``clk`` register's
+clock arrival at slow on sign-off's extraction, and for each register more than 0.4 ns after the mean (0.42 ns
+with the SDC's 5% late derate) grows the first tree buffer above its leaf driver by one size, for up to three
+passes. Only buffers driven by another tree buffer grow, because an earlier version of the pass grew the first
+buffer behind ``u_hold_gate`` and the ``rdata_hold`` registers came out later, not earlier. The resized
+buffers' nets are routed again with the round's other changes, and hold repair follows in the same round.
+
+We tried the pass on C4's final database with sign-off's extraction, without routing. It grew
+``clkbuf_4_7_0``, ``clkbuf_4_11_0``, ``clkbuf_3_3_0`` and ``clkbuf_2_1_0`` of ``clk_regs`` to
+``sg13g2_buf_16``. The bank 0_3 registers came to +0.391 ns with the derate, the latest register was then a
+``rdata_hold`` bit at +0.441 ns (its buffer is left alone), and the earliest was ``u_peak/peak_lag[23]`` at
+-0.414 ns. Growing only the level-4 buffer had brought bank 0_3 from 3.103 to 2.990 ns. A repeater halfway
+along the long branch, tried by hand on the same database with the new nets estimated from placement, made it
+later (3.134 ns), so the pass grows buffers instead.
