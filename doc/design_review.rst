@@ -260,6 +260,16 @@ interface*. The bench runs named below are runs of the top-level testbench.
        tree that rule finds 8 registers; leaf nets are left alone.
      - Sign-off's clock slew check. A3 (3fc599d) moved 8 registers onto their own leaf driver; no sign-off check
        has run on A3, so the clock slew is not yet judged.
+   * - TR6
+     - The tree builder can hang a leaf far from the buffer above it. In C4 (35f2587) an sg13g2_buf_8 drove four
+       leaves, the farthest 1,300 um away, and the bank 0_3 request registers behind it arrived 0.543 ns after
+       the mean register arrival at slow, against sign-off's 0.5 ns for registers on port paths.
+     - medium
+     - Each ECO round grows by one size the first tree buffer above the leaf of any ``clk`` register more than
+       0.4 ns after the mean at slow, for up to three passes, leaving buffers that hang on a clock gate alone
+       (flow/eco.tcl, 1ef7c20).
+     - Sign-off's clocks check. T5, C4's routed database through the new rounds: port skew 0.423 ns at slow,
+       with ``rdata_hold`` behind ``u_hold_gate`` now the latest register.
 
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)

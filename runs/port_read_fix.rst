@@ -87,3 +87,29 @@ We tried the pass on C4's final database with sign-off's extraction, without rou
 -0.414 ns. Growing only the level-4 buffer had brought bank 0_3 from 3.103 to 2.990 ns. A repeater halfway
 along the long branch, tried by hand on the same database with the new nets estimated from placement, made it
 later (3.134 ns), so the pass grows buffers instead.
+
+T5: the new rounds on C4's routed database
+------------------------------------------
+
+T5 ran in C4's clone, pulled to 1ef7c20: ``make -o route eco NUM_CORES=8`` from C4's routed database, then
+``make signoff-checks SIGNOFF_ARGS=--record NUM_CORES=8``, from 02:50 to 04:29 UTC on cores 7 to 14, beside C5.
+Round 1 grew the same four buffers as the trial above (port skew +0.572 to +0.434 ns with the derate over three
+passes), and rounds 2 and 3 found only the ``rdata_hold`` registers late (+0.444 and +0.445 ns), whose buffers
+the pass leaves alone. Sign-off ended ``SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record``,
+with port skew 0.423 ns at slow, and every project script passed (runs/port_read_fix/t5_signoff.txt). Its
+final database has MD5 0630eae6.
+
+On that database, in the same clone:
+
+- ``make release-1-1-proof`` (runs/port_read_fix/t5_proof_1_1.txt). Against release 1.1's RTL, 582 registers
+  differ in next state: the 512 bank output registers and the 36 bundle registers and two synchroniser stages
+  as in C3, and now also the 32 ``rdata_hold`` registers, which have lost their reset (32 of the 36 reset
+  differences) and whose load condition comes from the handshake registers. 39 handshake registers are left
+  unmatched (C3's 71 less the hold register), 14 registers have no partner in ``equiv`` (``result_centre`` and the third
+  stage of each reset synchroniser), and in ``rtl`` 25 registers are undecided and rest on random runs (24
+  lane product bits and ``u_search_seq.pass_index``). No other register differs.
+- ``make -o eco handoff`` and its four checks (runs/port_read_fix/t5_handoff.txt): the stand-alone constraints
+  give sign-off's slack within 0.88 ps in func and shift at slow and fast, the Liberty models agree with the
+  block in 330 of 330 figures within 5 ps (largest 3.02 ps), and both refusals refuse.
+- ``make power-table-signoff``: the clock tree's cells and nets draw 8.39 mW of the 33.142 mW.
+- The layout picture (``make layout-png`` of eco3/6_final), committed as runs/routed_c5.png.
