@@ -268,8 +268,8 @@ interface*. The bench runs named below are runs of the top-level testbench.
      - Each ECO round grows by one size the first tree buffer above the leaf of any ``clk`` register more than
        0.4 ns after the mean at slow, for up to three passes, leaving buffers that hang on a clock gate alone
        (flow/eco.tcl, 1ef7c20).
-     - Sign-off's clocks check. T5, C4's routed database through the new rounds: port skew 0.423 ns at slow,
-       with ``rdata_hold`` behind ``u_hold_gate`` now the latest register.
+     - Sign-off's clocks check. C5, the clean run of 1ef7c20: port skew 0.423 ns at slow, with ``rdata_hold``
+       behind ``u_hold_gate`` now the latest register.
 
 Later fixes replaced parts of earlier ones. The programmable lag of DR12 removes the fixed one-sample lag of DR7
 and the one-word delay line that DR6 required for the short pass at 4 lanes. The snapshot at search start (DR13)

@@ -23,12 +23,13 @@ view again (GDS, LEF, netlist, SPEF, Liberty models and constraints, written by 
 the pins and the outline. Its register leaves arrive later (mean 2.55 ns at slow in A6, against 2.27 ns), so
 the Liberty models must come from release 2.0's own hand-off run.
 
-Head is release 2.0 with the register file fixes: CENTRE_USED changes with the other results, and `reg_rst_n`
-has the longer assertion of section Resets below. It was placed and routed again in the same frame: run C3,
-the clean run of 691896b (runs/register_fix.rst), with `frozen` passed against release 1.1's die, rows and
-pins, 33.2 mW on the workload, register leaves at a mean of 2.55 ns at slow, and a release verdict on the same
-database (README, Status). The chip team takes every view again from `make handoff` on that database. Section
-Resets gives head's rules; the other sections describe release 1.1.
+Head is release 2.0 with the register file fixes and the port read fix: CENTRE_USED changes with the other
+results, `reg_rst_n` has the longer assertion of section Resets below, and a read that the port acknowledges
+during a port reset carries the value read. It was placed and routed again in the same frame: run C5, the clean
+run of 1ef7c20 (runs/port_read_fix.rst), with `frozen` passed against release 1.1's die, rows and pins, 33.1 mW
+on the workload, register leaves at a mean of 2.46 ns at slow, and a release verdict on the same database
+(README, Status). The chip team takes every view again from `make handoff` on that database. Section Resets
+gives head's rules; the other sections describe release 1.1.
 
 Every measured figure below names the run that made it. S10 is one `make signoff` in a clean checkout at
 217846d that rebuilt release 1.0's database and applied the ECO, S11 is release 1.1's `signoff run --release`

@@ -37,10 +37,10 @@ must still hold it afterwards. On the RTL before the fix (rtl/ of ce4bb99) it fa
    cycle 47573, command 20: GAIN read cut by reg_rst_n acknowledged with 00000000, expected 000ab000
    BENCH FAIL
 
-With the fix, all 37 steps are acknowledged with the value. Built by hand with ``CBT_LANES`` at 4 and at 12, the
-port_reset run fails the same way on the old RTL and passes with the fix. The collisions run already swept ``reg_rst_n``
-across a GAIN read, but its master stops listening when ``reg_rst_n`` falls, and the port checker looks for an
-unknown value on an acknowledge, not for a wrong one, so the acknowledged 0 went unseen there.
+With the fix, all 37 steps are acknowledged with the value. Built by hand with ``CBT_LANES`` at 4 and at 12,
+the port_reset run fails the same way on the old RTL and passes with the fix. The collisions run already swept
+``reg_rst_n`` across a GAIN read, but its master stops listening when ``reg_rst_n`` falls, and the port checker
+looks for an unknown value on an acknowledge, not for a wrong one, so the acknowledged 0 went unseen there.
 
 tb/run.sh passed all 13 runs on the fixed RTL, and ``make check-four-state`` passed with the hold register
 unreset.
@@ -52,7 +52,7 @@ C4 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 35f
 folder, from 00:26 to 02:38 UTC on 2026-12-26 (132 minutes, pinned to cores 0 to 7). The hold register now
 synthesises to a flop without reset, and synthesis gave 44,875 cells against C3's 44,928, so placement, the
 tree and routing are new. Routing ended with 0 violations. The ECO rounds started from -1.256/-0.073 ns (setup,
-hold) and ended round 3 at +0.045/+0.041 ns by their own timing.
+hold), and round 3 started from +0.045/+0.041 ns by the rounds' own timing.
 
 It ended ``SIGNOFF FAIL cbt (not signed off): 29 passed; failed: clocks; not applicable: lock, rebuilt, levels,
 record``. ``lock`` was not applicable because the clone's parent had no lock folder (a slip in setting up the
@@ -105,11 +105,73 @@ On that database, in the same clone:
   differ in next state: the 512 bank output registers and the 36 bundle registers and two synchroniser stages
   as in C3, and now also the 32 ``rdata_hold`` registers, which have lost their reset (32 of the 36 reset
   differences) and whose load condition comes from the handshake registers. 39 handshake registers are left
-  unmatched (C3's 71 less the hold register), 14 registers have no partner in ``equiv`` (``result_centre`` and the third
-  stage of each reset synchroniser), and in ``rtl`` 25 registers are undecided and rest on random runs (24
-  lane product bits and ``u_search_seq.pass_index``). No other register differs.
+  unmatched (C3's 71 less the hold register), 14 registers have no partner in ``equiv`` (``result_centre``
+  and the third stage of each reset synchroniser), and in ``rtl`` 25 registers are undecided and rest on
+  random runs (24 lane product bits and ``u_search_seq.pass_index``). No other register differs.
 - ``make -o eco handoff`` and its four checks (runs/port_read_fix/t5_handoff.txt): the stand-alone constraints
   give sign-off's slack within 0.88 ps in func and shift at slow and fast, the Liberty models agree with the
   block in 330 of 330 figures within 5 ps (largest 3.02 ps), and both refusals refuse.
 - ``make power-table-signoff``: the clock tree's cells and nets draw 8.39 mW of the 33.142 mW.
 - The layout picture (``make layout-png`` of eco3/6_final), committed as runs/routed_c5.png.
+
+C5: clean run of the landing commit
+-----------------------------------
+
+C5 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of 1ef7c20 with an empty build
+folder, from 02:50 to 05:27 UTC on 2026-12-26 (157 minutes, pinned to cores 0 to 7, beside T5 and the release
+check). Its routed database has C4's MD5 (21dd19e6), the repairs and slack lines of its three rounds equal T5's,
+and its final database has T5's MD5 (0630eae6). It ended ``SIGNOFF PASS cbt: 31 passed; not applicable:
+rebuilt, levels, record``, every project script passed (scan shift through 8 chains, four-state,
+measure-targets, sram-hold), and the runs/signoff.csv that it wrote equals the one committed from T5 in
+21ea549. Excerpt: runs/port_read_fix/c5_signoff.txt. Its figures are T5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C3 (register file fixes)
+     - C5 (and T5, same final database)
+   * - Setup at slow, func
+     - +0.104 ns (``u_read_mux/op_cur[15]`` to a lane product register)
+     - +0.025 ns (the input ``disp_ready`` to ``u_resolver/disp_data[12]``)
+   * - Setup at typical, fast; shift at slow
+     - +1.949, +2.942; +27.958 ns
+     - +1.873, +2.891; +28.606 ns
+   * - Hold at fast, typical, slow
+     - +0.050, +0.093, +0.157 ns
+     - +0.043, +0.087, +0.123 ns
+   * - Port skew at slow; clock slew at typical
+     - 0.357 ns; 138.4 ps
+     - 0.423 ns (``rdata_hold``); 130.0 ps
+   * - Power on the workload (clock, sequential, combinational, macro, leakage)
+     - 33.161 mW (8.577, 8.920, 8.703, 6.962, 0.013)
+     - 33.142 mW (8.480, 8.978, 8.721, 6.962, 0.013)
+   * - Workload energy
+     - 28,889 nJ
+     - 28,872 nJ (71.9% of release 1.1's 40,128 nJ)
+   * - Worst capacitance at slow
+     - 274.5 fF of 300
+     - 285.7 fF of 300 (``u_read_mux/_1211_/Y``)
+   * - IR drop, worst rail
+     - 0.155% (1.86 mV)
+     - 0.076% (0.91 mV)
+   * - SRAM clock advance on the mean register leaf; A_CLK slew at slow
+     - 0.956 to 1.028 ns; 0.049 ns
+     - 0.898 to 0.965 ns; 0.048 ns
+   * - A_ADDR hold at slow, fast
+     - +0.320, +0.089 ns with 9 hold buffers
+     - +0.321, +0.125 ns with 8 hold buffers (+0.196, +0.081 without)
+   * - Coverage (lines, branches); mutants
+     - 97.6%, 96.0%; 26 of 30, 17 of 20
+     - 97.6%, 95.9% (95.6% by the design's own bench alone); 26 of 30, 17 of 20, the same seven survivors
+   * - Cells: synthesised, added in ``frozen``; cell area
+     - 44,928; 52,150; 767,351 um2
+     - 44,875; 51,989; 765,800 um2
+
+The worst setup path is now the input ``disp_ready`` to ``u_resolver/disp_data[12]``, as in C4, where it had
++0.050 ns. It meets timing, and we did not study it further.
+
+Not checked here: the DRC deck's extra rule sets did not run on C5's GDS. The 4- and 12-lane port_reset runs
+were built by hand (see Test) and are not sign-off runs. The release check ran on T5's database (same MD5);
+C5r, the same check on C5's own database, passed too (runs/port_read_fix/c5_release.txt and
+t5_release.txt).

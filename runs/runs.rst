@@ -445,6 +445,51 @@ Runs
      - none
      - none
      - not placed
+   * - T5, the ECO rounds of 1ef7c20 on C4's routed database and `make signoff-checks SIGNOFF_ARGS=--record` (runs/port_read_fix.rst)
+     - 1ef7c20
+     - SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record; port skew 0.423 ns; power 33.142 mW, 28,872 nJ; scripts pass; 99 min
+     - +0.025
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 765,800 um2 of cells
+   * - T5r, `signoff run signoff/cbt.toml --release` on T5's database
+     - ee27247
+     - SIGNOFF FAIL cbt (not signed off): 31 passed; failed: record, because ee27247 still held C3's runs/signoff.csv; 20 min at 7 threads
+     - +0.025
+     - 0
+     - +0.043
+     - none
+     - 0
+     - 765,800 um2 of cells
+   * - C5, clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 1ef7c20 (runs/port_read_fix.rst)
+     - 1ef7c20
+     - SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record; routed database equal to C4's and final database equal to T5's by MD5; runs/signoff.csv equal to T5's; scripts pass; 157 min
+     - +0.025
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 765,800 um2 of cells
+   * - T5r, the same check again on T5's database, after 21ea549 added T5's runs/signoff.csv
+     - 21ea549
+     - SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels; 19 min at 7 threads
+     - +0.025
+     - 0
+     - +0.043
+     - none
+     - 0
+     - 765,800 um2 of cells
+   * - C5r, `signoff run signoff/cbt.toml --release` on C5's database (runs/port_read_fix.rst)
+     - 21ea549
+     - SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels; record passed against runs/signoff.csv, which equals the one C5 wrote; 17 min at 8 threads
+     - +0.025
+     - 0
+     - +0.043
+     - none
+     - 0
+     - 765,800 um2 of cells
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed

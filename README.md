@@ -8,10 +8,11 @@ a within-ping broadband estimate, and sends one along-beam displacement per beam
 for IHP SG13G2 at 115 MHz (8.70 ns), in a 4:1 strip with buffer 0's banks along the north edge and buffer 1's
 along the south edge.
 
-![cbt layout](runs/routed_c3.png)
+![cbt layout](runs/routed_c5.png)
 
-The picture is head's database, C3's third ECO round (eco3/6_final, the clean run of 691896b), drawn by `make
-layout-png`. Release 2.0's first layout (A6) is runs/routed_a6.png, A5b's runs/routed_a5b.png, A2's routed
+The picture is head's database, C5's third ECO round (eco3/6_final, the clean run of 1ef7c20), drawn by `make
+layout-png` from T5's database, which has the same MD5. The register file fixes' layout (C3) is
+runs/routed_c3.png, release 2.0's first layout (A6) runs/routed_a6.png, A5b's runs/routed_a5b.png, A2's routed
 database runs/routed_a2.png and A3's first ECO round runs/routed_a3_eco1.png.
 
 The specification is in doc/ (`specification.rst`, `interface.rst`, `design_review.rst`,
@@ -20,19 +21,22 @@ the Makefile, the project's own checks in scripts/, and the run records in runs/
 
 ## Status
 
-Head holds release 2.0 with two register-file fixes (see Register file fixes below): CENTRE_USED is now one of
-the result registers, so it always belongs to the ping whose PEAK_b it is read with, and `reg_rst_n` is
-synchronised on assertion in both clock domains, so a port reset can no longer cut a configuration write
-between clock edges. Sign-off also reads the delivered ECO round by default now (`eco3`).
+Head holds release 2.0 with two register-file fixes and the port read fix. CENTRE_USED is now one of the result
+registers, so it always belongs to the ping whose PEAK_b it is read with. `reg_rst_n` is synchronised on
+assertion in both clock domains, so a port reset can no longer cut a configuration write between clock edges,
+and a read that the port still acknowledges during that reset carries the value read (see Register file fixes
+and Port read fix below). Sign-off reads the delivered ECO round by default (`eco3`).
 
-The fixes are signed off. C3, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 691896b, ended
-`SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 147 minutes, and every project
-script passed on its database (runs/register_fix/c3_signoff.txt). The release check, `signoff run
-signoff/cbt.toml --release` at 4b0e28e (which holds C3's runs/signoff.csv) on C3's database, ended
-`SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` (runs/register_fix/c3_release.txt).
-signoff/pending is empty. The figures in the target table's last column are C3's (runs/register_fix.rst).
-Commits after 691896b change only the README, doc/ and runs/ (`git diff --stat 691896b`), so the design,
-flow, benches and configuration that C3 judged are head's.
+Head is signed off. C5, a clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 1ef7c20, ended `SIGNOFF
+PASS cbt: 31 passed; not applicable: rebuilt, levels, record` in 157 minutes, and every project script
+passed on its database (runs/port_read_fix/c5_signoff.txt). The release check, `signoff run signoff/cbt.toml
+--release` at 21ea549 (whose runs/signoff.csv equals the one C5 wrote) on C5's database, ended `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`
+(runs/port_read_fix/c5_release.txt). signoff/pending is empty. The figures in the target table's last column
+are C5's (runs/port_read_fix.rst). Commits after 1ef7c20 change only the README, doc/ and runs/ (`git diff
+--stat 1ef7c20`), so the design, flow, benches and configuration that C5 judged are head's.
+
+The register file fixes alone were signed off on their own layout: C3, the clean run of 691896b, ended `SIGNOFF
+PASS cbt: 31 passed` and its release check at 4b0e28e `SIGNOFF PASS cbt: 32 passed` (runs/register_fix.rst).
 
 Release 2.0 as first laid out, without these fixes, is signed off: A7, a clean `make signoff
 SIGNOFF_ARGS=--record NUM_CORES=8` of its landing commit 4e1407c on a new machine, ended `SIGNOFF PASS cbt: 31
@@ -66,31 +70,48 @@ case with `clk` slowed below `reg_clk`, which catches a mutant that the earlier 
 compliant test could show (runs/mutants.rst). The block was placed and routed afresh for the fixes (C3); no
 ECO script or patch of release 2.0's first layout is left unused, since flow/eco.tcl runs in every round.
 
+## Port read fix
+
+With `reg_rst_n` synchronised in each domain, the core side of the handshake enters reset up to three
+`reg_clk` cycles before the port. A read whose acknowledge the port had already sampled was then finished from
+a read-data hold register that the core side's reset had cleared, and `reg_ack` came with `reg_rdata` at 0.
+`rdata_hold` in `cbt_regs` now has no reset: only an access loads it, and the port takes it only after that
+access's acknowledge, so an acknowledged read always carries the value read (*Rutland-CBT interface*,
+Collisions). The port_reset bench run gained `port_reset_after_take`, which drops `reg_rst_n` just after the
+first `reg_clk` edge past the take and in 36 later steps, and checks every acknowledge against the value
+written. It fails on the RTL before the fix and passes after (runs/port_read_fix.rst).
+
+The layout is new again, since the hold register's flops changed type. Its first clean run (C4) failed
+sign-off's port skew alone, so each ECO round now grows the tree buffers above any `clk` register that arrives
+more than 0.4 ns after the mean at slow (specification, Clock tree). flow/eco.tcl runs in every round, so no
+ECO script or patch is left unused.
+
 ## Release 2.0 targets
 
 Release 1.1's figures are from S10 and its clean rebuild R1, which gave the same database byte for byte.
 Release 2.0's are from A6, the clean run of fb9d4da (runs/power.rst, runs/power/a6_signoff.txt), and from the
-project's scripts in the same run, unless a row says otherwise. Head's, with the register file fixes, are from
-C3, the clean run of 691896b, and from the project's scripts in the same run and clone
-(runs/register_fix.rst, runs/register_fix/c3_signoff.txt), unless a row says otherwise.
+project's scripts in the same run, unless a row says otherwise. Head's, with the register file fixes and the
+port read fix, are from C5, the clean run of 1ef7c20, and from the project's scripts in the same run and clone
+(runs/port_read_fix.rst, runs/port_read_fix/c5_signoff.txt), unless a row says otherwise. The register file
+fixes' own layout (C3) is recorded in runs/register_fix.rst.
 
-| target | specification | release 1.1 (S10, R1) | release 2.0 (A6) | head, register file fixes (C3) |
+| target | specification | release 1.1 (S10, R1) | release 2.0 (A6) | head, register file and port read fixes (C5) |
 |---|---|---|---|---|
-| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW | 33.161 mW |
-| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) | 28,889 nJ (72.0%) |
-| clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) | 8.58 mW (sign-off's clock figure; clock tree cells and nets 8.48 mW by `make power-table-signoff`) |
+| power on the workload | at most 41.4 mW at typical, func, 8.70 ns | 46.07 mW (F1, folded through head's flow: 46.21 mW) | 33.107 mW | 33.142 mW |
+| workload energy | at most 90% of release 1.1's (36,116 nJ) | 40,128 nJ | 28,839 nJ (71.9%) | 28,872 nJ (71.9%) |
+| clock power | reported | 18.11 mW | 8.43 mW (sign-off's clock figure; clock tree cells and nets 8.33 mW) | 8.48 mW (sign-off's clock figure; clock tree cells and nets 8.39 mW by `make power-table-signoff` on T5's database) |
 | ping and result latency | exactly release 1.1's | 19,526 and 17,616 cycles | 19,526 and 17,616 (RTL bench, gate-level bench). Ping: the span from the first word of the first searched window to the last ping's fourth word, divided by the pings searched, on the workload case; the steady-state period is 19,492. Latency: from the edge that accepts a searched window's 2,048th word to the edge that transfers that ping's fourth word, with `disp_ready` high (*Rutland-CBT interface*, Latency) | 19,526 and 17,616 (RTL bench); the gate-level bench's latency and workload runs pass |
-| function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) | `equiv` and `rtl` passed against head's RTL, with 3 of 16,747 compare points of `rtl` resting on 64 random runs alone. Against release 1.1's RTL (`make release-1-1-proof` on C3's database): 550 registers differ in next state, the 512 bank output registers (as in release 2.0) and, from the fixes, the port's 36 bundle registers, which no longer load during the port reset, and stage 2 of both reset synchronisers; 4 resets differ (stages 1 and 2 of both synchronisers, now without reset); 71 handshake registers are unmatched, since the synchronised resets now clear them; 14 registers are new (`result_centre`, a third stage in each synchroniser); 31 are undecided in `rtl` and rest on random runs (runs/register_fix/c3_proof_1_1.txt) |
-| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs | 0 changes; 52,150 added, 0 removed, resized or moved |
-| setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 | +0.104 ns (read mux to a lane product register); typical +1.949, fast +2.942; shift +27.958 |
-| hold at fast | 0 or better | +0.056 ns | +0.037 ns at fast, +0.084 typical, +0.152 slow, in func and shift | +0.050 ns at fast, +0.093 typical, +0.157 slow, in func and shift |
-| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items); worst capacitance 290.6 fF of 300 at slow | met (19 of 19 items); worst capacitance 274.5 fF of 300 at slow |
-| clock slew, port skew | 150 ps at typical; 0.5 ns | met | 116.6 ps; port skew 0.493 ns at slow | 138.4 ps; port skew 0.357 ns at slow |
-| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.030 to 1.112 ns on the mean register leaf, A_CLK slew 0.048 ns at slow | 0.956 to 1.028 ns on the mean register leaf, A_CLK slew 0.049 ns at slow |
-| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) | A_ADDR +0.320 ns slow, +0.089 ns fast, with 9 hold buffers next to the pins (+0.172 and +0.024 without) |
-| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean | 0.155% worst rail (1.86 mV); DRC (main rule sets) and LVS clean; extra rule sets on the trial's GDS (equal to C3's but for header time stamps): 0 markers in every set that finished; LU.c and LU.c1 without a result (see Open) |
-| coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 | 97.6% / 96.0% (95.6% by the design's own bench alone); 26 of 30, 17 of 20 |
-| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`; A7, clean at 4e1407c: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` | C3, clean at 691896b: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`; release check at 4b0e28e on C3's database (C3r): `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` |
+| function | exactly release 1.1's; registers that differ listed with the reason | | `equiv` and `rtl` passed against release 2.0's RTL; against release 1.1's RTL only the 512 bank output registers differ, as designed (see Open), and 30 registers are undecided in `rtl` (A6s, same database) | `equiv` and `rtl` passed against head's RTL, with 3 of 16,747 compare points of `rtl` resting on 20,000 random cycles alone. Against release 1.1's RTL (`make release-1-1-proof` on T5's database, the same MD5 as C5's): 582 registers differ in next state, the 512 bank output registers (as in release 2.0) and, from the fixes, the port's 36 bundle registers, which no longer load during the port reset, stage 2 of both reset synchronisers, and the 32 read-data hold registers, whose load condition comes from the unmatched handshake registers below; 36 resets differ (stages 1 and 2 of both synchronisers and the 32 hold registers, now all without reset); 39 handshake registers are unmatched, since the synchronised resets now clear them; 14 registers are new (`result_centre`, a third stage in each synchroniser); 25 are undecided in `rtl` and rest on random runs (runs/port_read_fix/t5_proof_1_1.txt) |
+| ports, pins, pin order, outline | release 1.1's | | 0 changes (`frozen` against the frame DEF); every standard cell counts as added (52,051 added, 0 removed, resized or moved), since the frame holds only the die, rows, pins and SRAMs | 0 changes; 51,989 added, 0 removed, resized or moved |
+| setup, func at slow | 0 or better | +0.103 ns | +0.105 ns (read mux to a lane product register); typical +2.032, fast +2.998; shift +28.827 | +0.025 ns (the input `disp_ready` to `u_resolver/disp_data[12]`); typical +1.873, fast +2.891; shift +28.606 |
+| hold at fast | 0 or better | +0.056 ns | +0.037 ns at fast, +0.084 typical, +0.152 slow, in func and shift | +0.043 ns at fast, +0.087 typical, +0.123 slow, in func and shift |
+| slew, capacitance, fanout | Liberty limits | met | met (19 of 19 items); worst capacitance 290.6 fF of 300 at slow | met (19 of 19 items); worst capacitance 285.7 fF of 300 at slow |
+| clock slew, port skew | 150 ps at typical; 0.5 ns | met | 116.6 ps; port skew 0.493 ns at slow | 130.0 ps; port skew 0.423 ns at slow |
+| SRAM clock advance, A_CLK slew | about 1.0 ns at slow, at most 0.35 ns | 0.98 to 1.06 ns, 0.047 ns | 1.030 to 1.112 ns on the mean register leaf, A_CLK slew 0.048 ns at slow | 0.898 to 0.965 ns on the mean register leaf, A_CLK slew 0.048 ns at slow |
+| SRAM input hold | met at both corners | A_ADDR +0.249 ns slow, +0.149 ns fast | A_ADDR +0.499 ns slow, +0.191 ns fast, with 1 hold buffer next to the pins (+0.350 and +0.134 without) | A_ADDR +0.321 ns slow, +0.125 ns fast, with 8 hold buffers next to the pins (+0.196 and +0.081 without) |
+| static IR drop, DRC, LVS | 3% a rail; clean | met | 0.088% worst rail (1.05 mV); DRC (main rule sets) and LVS clean | 0.076% worst rail (0.91 mV); DRC (main rule sets) and LVS clean; the extra rule sets were not run on this GDS (see Open) |
+| coverage, mutants | 90%; the mutant bars | 97.6% / 95.2%; 27 of 30, 16 of 20 | 97.7% / 95.7%; 26 of 30, 16 of 20 | 97.6% / 95.9% (95.6% by the design's own bench alone); 26 of 30, 17 of 20 |
+| sign-off | SIGNOFF PASS | R1: `SIGNOFF PASS cbt: 31 passed` | A6 at fb9d4da: `SIGNOFF FAIL cbt (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record`; A6r at a54d577: `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels`; A7, clean at 4e1407c: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record` | C5, clean at 1ef7c20: `SIGNOFF PASS cbt: 31 passed; not applicable: rebuilt, levels, record`; release check at 21ea549 on C5's database (C5r): `SIGNOFF PASS cbt: 32 passed; not applicable: rebuilt, levels` |
 
 ## Release 2.0
 
@@ -111,15 +132,17 @@ them. Release 2.0 changes three things (specification, sections Power, Scan and 
   three or more rebuffer cells are spliced out, the leaf driver of any register clock pin over 135 ps at
   typical goes up one size, and setup is repaired by sizing, with no removed buffers and no pin swaps (a pin
   swap's nets were timed from placement and read 0.18 ns optimistic in A5b). Only where sizing leaves a real
-  violation do the worst paths get buffers (9cef18b, after C1).
+  violation do the worst paths get buffers (9cef18b, after C1). A port skew pass grows the tree buffers above
+  registers that arrive more than 0.4 ns after the mean at slow (1ef7c20, after C4).
 
 The chip team takes every view again (GDS, LEF, netlist, SPEF, Liberty models, constraints) except the pins and
 the outline, which are release 1.1's (doc/integration.rst). Head's views were written by `make handoff` on
-C3's final database, in C3's clone: the stand-alone constraints gave C3's sign-off slack within 0.76 ps in
+T5's final database, which has C5's MD5: the stand-alone constraints gave the sign-off slack within 0.88 ps in
 both modes at slow and fast (`make handoff-check`, which also refuses its bad inputs), and the Liberty models
-agreed with the block in 330 of 330 figures within 5 ps, largest 1.59 ps (`make handoff-model-check`, which
-also refused the slow model offered as the fast one; runs/register_fix/c3_handoff.txt). Release 2.0's first
-views, from A6's database, are in runs/power/a6_handoff.txt.
+agreed with the block in 330 of 330 figures within 5 ps, largest 3.02 ps (`make handoff-model-check`, which
+also refused the slow model offered as the fast one; runs/port_read_fix/t5_handoff.txt). The register file
+fixes' views (C3) are in runs/register_fix/c3_handoff.txt, and release 2.0's first views, from A6's database,
+in runs/power/a6_handoff.txt.
 
 The die, rows and pins come from signoff/cbt_1_1_frame.def, written by scripts/frame_def.tcl from release 1.1's
 final database; the floorplan reads the die from it, and sign-off's `frozen` check compares the result with it.
@@ -176,27 +199,42 @@ What was run (runs/power.rst, runs/runs.rst):
     stamps of its headers, from 18:32, on cores 8 to 13 beside C3: the front-end set (179 rules), LU.a, LU.d,
     LU.d1 and the 88 metal extra rules finished with 0 markers; LU.c and LU.c1 had no result when they
     were stopped at 23:10 UTC, after 4 h 34 min, for this landing.
+18. C4, the clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of the port read fix at 35f2587: `SIGNOFF
+    FAIL cbt (not signed off): 29 passed; failed: clocks`, on port skew alone (0.543 ns at slow against 0.5),
+    every project script passed (runs/port_read_fix.rst).
+19. T5, in C4's clone pulled to 1ef7c20: the three ECO rounds with the port skew pass from C4's routed
+    database and `make signoff-checks SIGNOFF_ARGS=--record`: `SIGNOFF PASS cbt: 31 passed`, port skew 0.423
+    ns. On its database: `make release-1-1-proof`, `make -o eco handoff` with its four checks, `make
+    power-table-signoff` and the layout picture.
+20. C5, the clean `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` of 1ef7c20: `SIGNOFF PASS cbt: 31 passed;
+    not applicable: rebuilt, levels, record` in 157 minutes, routed database equal to C4's and final
+    database equal to T5's by MD5, every project script passed.
+21. C5r, the release check at 21ea549 on C5's database: `SIGNOFF PASS cbt: 32 passed; not applicable:
+    rebuilt, levels`. The same check on T5's database passed at 21ea549 too, after a first run at ee27247
+    failed `record` alone, because that commit still held C3's runs/signoff.csv.
 
 Open:
 
-- Thin margins on C3's database, all met: clock slew 138.4 ps against 150 ps at typical (one leaf driver
-  already at `sg13g2_buf_16`), A_ADDR hold +0.089 ns at fast with 9 hold buffers next to the pins (+0.024 ns
-  without them), and hold +0.050 ns at fast. A6's thin margins (hold +0.037 ns at fast, port skew 0.493 ns
-  against 0.5 ns at slow, 290.6 fF against 300 fF at slow) are +0.050 ns, 0.357 ns and 274.5 fF in C3.
+- Thin margins on C5's database, all met: setup +0.025 ns at slow, on the input `disp_ready` to
+  `u_resolver/disp_data[12]` (C3 had +0.104 ns on the read mux path), hold +0.043 ns at fast, port skew 0.423 ns
+  against 0.5 ns at slow, on `rdata_hold` behind `u_hold_gate`, which the ECO round's port skew pass leaves
+  alone, and worst capacitance 285.7 fF against 300 fF at slow. A_ADDR hold is +0.125 ns at fast with 8 hold
+  buffers next to the pins (+0.081 ns without them).
 - With the fixes, `reg_rst_n` must be held low for four cycles of each clock with both running, where one
   `reg_clk` cycle was enough before, and an acknowledge can still come in the two `reg_clk` cycles before the
-  port enters reset (doc/integration.rst, *Rutland-CBT interface*, section Resets).
+  port enters reset, now with the value read (doc/integration.rst, *Rutland-CBT interface*, section Resets).
 - The handshake bench looks inside the design, which sign-off's bench may not, so it runs in tb/run.sh and CI
   but is not one of sign-off's bench, gate-level or mutant runs.
 - Settled since: A7, a clean `make signoff` of the landing commit 4e1407c, ended `SIGNOFF PASS` with A6's final
   database (runs/power.rst).
-- The proof against release 1.1's RTL on C3's netlist (runs/register_fix/c3_proof_1_1.txt) finds the 512
-  bank output registers (`dout_q`) with a different next state, as in release 2.0: release 1.1 loaded them in
-  every cycle, release 2.0 only when a read is pending, and `rd_data = dout_q & sel_q` passes them only in the
-  cycle after a load. The other differences come from the register file fixes (see the target table's
-  function row). In `rtl` 31 registers are undecided (24 lane product bits, 4 in u_phase, 3 in u_resolver) and
-  rest on random runs, as in release 1.1.
-- The DRC deck's extra rule sets are incomplete: LU.c and LU.c1 have no result on any of the project's GDS files.
+- The proof against release 1.1's RTL on T5's netlist (runs/port_read_fix/t5_proof_1_1.txt), which is C5's
+  by MD5, finds the 512 bank output registers (`dout_q`) with a different next state, as in release 2.0:
+  release 1.1 loaded them in every cycle, release 2.0 only when a read is pending, and `rd_data = dout_q &
+  sel_q` passes them only in the cycle after a load. The other differences come from the register file fixes
+  and the port read fix (see the target table's function row). In `rtl` 25 registers are undecided (24 lane
+  product bits and `u_search_seq.pass_index`) and rest on random runs, as in release 1.1.
+- The DRC deck's extra rule sets have not run on C5's GDS. They are incomplete on every earlier one: LU.c and
+  LU.c1 have no result on any of the project's GDS files.
   On the trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0
   markers, the front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one
   single-threaded KLayout job in sign-off's flat mode, were stopped without a result after 4 h 34 min for this
@@ -291,7 +329,7 @@ Mutant survivors: the same seven remain in S10 and are argued from the code in r
 ## Release 1.1
 
 Release 1.1 is commit 7386818 (the repository has no tags). To rebuild it, check that commit out in a folder
-whose parent's shared/lock holds only signoff/cbt.limits.toml, since the bench now locked is release 1.1's and
+whose parent's lock folder holds only signoff/cbt.limits.toml, since the bench now locked is release 1.1's and
 that commit's tb/ is release 1.0's, then run `make signoff` there. The same holds for release 1.0 (0a1f763).
 Release 1.1 holds 217846d's files, the `needs` entry of the
 fault `busy_gap` and the figures that S10 recorded in runs/signoff.csv. Later commits change the hand-off
@@ -372,7 +410,8 @@ four-state simulation. `.ci/run` installs what it needs and calls it.
 ECO rounds on the routed database). `make signoff` adds the full sign-off run and the project's own checks (scan
 shift, four-state simulation, target measurements and the SRAM hold report); at 4e1407c it took 2 h 15 min on 8
 threads on this machine (A7), at 5c48758 2 h 46 min on seven cores beside another run (C1), and at 691896b 2 h 27
-min on 8 threads beside a six-core DRC run (C3). `make handoff` writes the hand-off views to build/handoff. Each
+min on 8 threads beside a six-core DRC run (C3), at 35f2587 2 h 12 min on 8 threads (C4), and at 1ef7c20 2 h 37 min
+on 8 threads beside the T5 trial (C5). `make handoff` writes the hand-off views to build/handoff. Each
 rebuilds the ECO rounds first. The release check is `signoff run signoff/cbt.toml --release` on a finished build;
 it reads eco3, the delivered round, unless `-D variant=` says otherwise. On an existing build, `make
 signoff-checks` runs the sign-off and the scripts alone (`FINAL=base` and `FINAL_RESULTS` judge the routed
