@@ -490,6 +490,15 @@ Runs
      - none
      - 0
      - 765,800 um2 of cells
+   * - CI, `.ci/run` on a clean clone with an empty HOME, 7 cores
+     - 21ea549 (design, flow and configuration as at 1ef7c20)
+     - the same steps: passed in 15 min, beside C5r
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not placed
 
 The bench run measured lanes 8, result latency 17,612 cycles and ping 19,525 cycles. Mutant survivors are
 listed in the README. The first bench run, on the work tree just before b1e102f, passed every run but failed
