@@ -474,7 +474,8 @@ The read-data hold register (``rdata_hold``) has no reset either. The core side 
 ``reg_clk`` cycles before the port, and the port may by then have sampled the acknowledge level of a read that
 the core side performed. It then acknowledges the read at its next edges and loads ``reg_rdata`` from the hold
 register, which must still carry the value read. Only an access loads the hold register, and the port takes it
-only after that access's acknowledge, so its value before the first access is never seen. What each reset looks like at the ports is tabled in *Rutland-CBT interface*, section Resets.
+only after that access's acknowledge, so its value before the first access is never seen. What each reset looks
+like at the ports is tabled in *Rutland-CBT interface*, section Resets.
 
 Scan and clock gating
 =====================

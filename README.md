@@ -234,11 +234,11 @@ Open:
   and the port read fix (see the target table's function row). In `rtl` 25 registers are undecided (24 lane
   product bits and `u_search_seq.pass_index`) and rest on random runs, as in release 1.1.
 - The DRC deck's extra rule sets have not run on C5's GDS. They are incomplete on every earlier one: LU.c and
-  LU.c1 have no result on any of the project's GDS files.
-  On the trial's GDS, which equals C3's but for header time stamps, every other extra set finished with 0
-  markers, the front-end set (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one
-  single-threaded KLayout job in sign-off's flat mode, were stopped without a result after 4 h 34 min for this
-  landing (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result
+  LU.c1 have no result on any of the project's GDS files. On the GDS of the trial before C3 (item 13), which
+  equals C3's but for header time stamps, every other extra set finished with 0 markers, the front-end set
+  (179 rules) for the first time, after 128 minutes; LU.c and LU.c1, one single-threaded KLayout job in
+  sign-off's flat mode, were stopped without a result after 4 h 34 min for that landing
+  (runs/register_fix.rst). On A6's GDS the front-end set, LU.c and LU.c1 were stopped without a result
   after 148 minutes (runs/power.rst).
 - A mutant survives: survivor 27, the read mux's `u_prev_gate` enable stuck at 1, argued equivalent in
   runs/mutants.rst and not proved.
