@@ -491,8 +491,8 @@ Runs
      - 0
      - 765,800 um2 of cells
    * - CI, `.ci/run` on a clean clone with an empty HOME, 7 cores
-     - 21ea549 (design, flow and configuration as at 1ef7c20)
-     - the same steps: passed in 15 min, beside C5r
+     - 21ea549 (design, flow and configuration as at 1ef7c20), 8ea7d1b (records)
+     - the same steps: passed in 15 min beside C5r, and in 14 min on 8 idle cores
      - not timed
      - not timed
      - not timed
